@@ -1,0 +1,24 @@
+// Reset synchronizer: asserts asynchronously, releases two clock edges after the pin does.
+// Its two flops have an asynchronous clear and stay off the scan chains.
+module ha_reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  output logic rst_sync
+);
+
+  logic stage1_n;
+  logic stage2_n;
+
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      stage1_n <= 1'b0;
+      stage2_n <= 1'b0;
+    end else begin
+      stage1_n <= 1'b1;
+      stage2_n <= stage1_n;
+    end
+  end
+
+  assign rst_sync = ~stage2_n;
+
+endmodule
