@@ -1,0 +1,735 @@
+========================
+Bucheon-HA specification
+========================
+
+Bucheon-HA is the home agent of one core tile in our 64-core server
+processor. It owns a hashed 1/64 of physical memory and keeps a snoop filter
+of every line of that share held by any of the 64 L2 caches. It orders
+requests to the same line, sends snoops and memory reads, and merges the
+returned data into one line per transaction. The vertical mesh link passes
+through it with one register stage each way. The block is flat, in ASAP7,
+at 1.1 GHz, with 40 SRAM macros, and the top module is ``bucheon_ha``.
+
+What is seen at the ports and registers, including the outcome of every
+request, is in the interface document. This document says how the slice is
+built and why its sizes are what they are. Figures that rest on trial
+synthesis or on the typical-only SRAM views are marked as estimates. The
+measured figures go into the runs table.
+
+How a read goes through
+=======================
+
+Take a RdShared to a line that core 5 holds exclusive, on an idle slice. The
+request flit is on the ``ms_req_*`` pins in cycle 0 and sits in its port
+register in cycle 1. In cycle 1 (R1) the tracker allocates an entry, the
+CAM finds no entry on the line and no lookup in flight on its set, and the
+lookup arbiter launches the lookup into bank A[13:12]. In R2 the address
+crosses to the bank, all eight of its macros sample it, and MemRd is loaded
+into the snoop output register. MemRd is on the pins in cycle 3. In R3 the
+bank compares 16 tags, finds core 5 as owner, and registers the hit way's
+tag and sharer words. In R4 the words are checked, the next state (shared,
+cores 5 and R) is formed and encoded, and the result is launched west. In R5
+the macros write the new state and the west side registers the result. In
+R6 the tracker builds SnpShared to core 5, which is on the pins in cycle 7.
+
+SnpResp, SnpData and MemData come back in any order. SnpData is written into
+the entry's line-buffer row with its byte mask, and the entry remembers which
+bytes came from the snoop, so MemData writes only the other bytes. When every
+SnpResp is in, all announced data is written and MemData (or full-line
+SnpData) is in, the row is read and sent as CompData. Dirty snoop data is
+also written to memory by MemWr. The entry frees when CompAck, MemData and
+the MemWrAck of its MemWr are all in.
+
+Units
+=====
+
+======================  ==================================================
+module                  job
+======================  ==================================================
+``ha_ingress``          request, response and data input registers, 4-deep
+                        request queue, credit return
+``ha_tracker``          TRACKER_ENTRIES entries, the CAM over tracker and BI
+                        entries by line and by set, same-line chains, snoop
+                        counting, memory read and write issue, completion
+``ha_bi_table``         16 back-invalidation entries (address, way, snoop
+                        count, reserved data-out credit, state)
+``ha_lookup_arb``       one lookup a cycle among wake-ups, replays, scrubs
+                        and new requests, into a bank that can take it
+``ha_filter_bank`` x4   4 tag and 4 sharer macros, lookup pipeline, compare,
+                        ECC, victim choice, scrub, filter clear
+``ha_line_buffer``      8 masked two-port 64x64 macros, one 512-bit row per
+                        tracker entry, byte-mask merge
+``ha_egress``           snoop expansion, flit formatting, arbitration and
+                        credit counters of the three output channels
+``ha_passthru``         2 x 576 flops, no reset, no enable
+``ha_ahb_regs``         AHB-Lite slave and register file on ``fab_clk``,
+                        configuration copy, error logs, BIST control
+``ha_mbist``            March C- sequencer on ``mesh_clk``, one comparator
+                        per macro, fail flags and cycle count
+wrappers                ``ha_sram_256x128``, ``ha_rf_64x64``,
+                        ``ha_clock_gate``, ``ha_sync``, ``ha_reset_sync``
+======================  ==================================================
+
+Lookup pipeline
+===============
+
+Cycle 0 is the cycle in which the request is on the pins. A lookup launched
+in R1 in cycle t is in stage Rn in cycle t+n-1.
+
+=====  ===========  =======================================================
+stage  place        work
+=====  ===========  =======================================================
+R1     west         decode, tracker allocation, CAM by line and by set,
+                    arbitration, launch register
+R2     to bank      address crosses to the bank and all 8 macros sample it,
+                    MemRd for a read launched without CAM match or replay
+R3     bank         raw compare of 16 tags, syndrome flags of all 32 ways,
+                    victim choice from the raw states, hit or victim words
+                    selected and registered
+R4     bank         ECC check of the selected ways, next state, merged words
+                    encoded into the same register, result launched west
+R5     bank, west   tag and sharer macros write the new words, west side
+                    registers the result
+R6     west         first snoop built and loaded into the snoop output
+                    register
+=====  ===========  =======================================================
+
+The first snoop is therefore on the pins in cycle 7. The requirement allows
+8, and we keep the spare cycle for a wire stage between the west side and a
+far bank if placed timing needs one.
+
+Bank port rule
+--------------
+
+A bank reads its macros at the end of t+1 and writes them at the end of t+4
+for a lookup launched in t, and its word register is busy in t+2 and t+3. A
+bank can therefore take a lookup in cycle c only if it took none in c-1 and
+none in c-3. The rule on c-1 alone is not enough. With launches in cycles 10
+and 13 into one bank, the second lookup reads at the end of 14, in the same
+cycle as the first one writes, and the single-port macro can do only one of
+them. A bank at full rate takes lookups in every second cycle (10, 12, 14),
+whose reads fall on odd offsets and writes on even ones. Four banks together
+give the filter one lookup a cycle.
+
+The arbiter keeps the last three launch cycles of each bank and applies the
+rule itself. It also uses the bank's registered ``ready``, which is low
+during the filter clear and while a scrub or a corrected replay is in the
+bank. The arbiter launches a scrub or a corrected replay only into a bank
+with nothing in R2 to R5, and launches nothing else into that bank until the
+bank's ``ready`` is back. A bank therefore never refuses a launched lookup.
+The bank still answers ``LK_REPLAY`` to a lookup that arrives while it is not
+ready, and an assertion checks that this never happens to a read that has
+sent MemRd.
+
+Same set and same line
+----------------------
+
+A lookup for a set that has a lookup in R2 to R5 is replayed from R1, with
+no bypass, and sends no MemRd. Because the arbiter sees its own launches,
+only launches of the last four cycles into the same bank need comparing,
+which by the port rule means the launches of c-2 and c-4.
+
+Every tracker and BI entry stores its line address, and every entry whose
+lookup is done also stores its bank, set and way. The CAM compares the new
+line against all entries and the new bank and set against all entries, and
+returns the line match, the tail of the line's chain, and the 16-bit mask of
+ways held in the set. An entry allocated in one cycle takes part in the CAM
+of the next. A request that matches an entry on its line is allocated, joins
+the end of the chain and launches no lookup. When the entry ahead of it
+frees, it is woken and goes through the arbiter again.
+
+Memory reads
+------------
+
+A read sends MemRd in R2 only with a lookup that R1 launched with no CAM match
+on its line and no set-busy replay. A read that was chained, replayed or held
+back by the port rule sends its MemRd with the lookup that is finally
+launched. A launched lookup that is later cancelled (an ECC error, all 16
+ways held, or no free BI entry) keeps its tracker entry and its outstanding
+MemRd, and its replay sends no second MemRd. Its data stays valid because
+nothing else can change the line in memory before the replay finishes:
+
+* chained requests on the line wait behind the entry,
+* all ways held and no free BI entry happen only on a miss, and a line that
+  is not in the filter cannot be chosen as a victim,
+* after an ECC cancel the only lookup launched into that bank is the
+  cancelled entry's corrected replay (see ECC below), so no other fill can
+  pick the line as victim while the entry does not yet know its way.
+
+This closes the case in which an older lookup evicts a line whose read had
+already sent MemRd. That read would be replayed for the busy set and would
+otherwise complete with the MemData of a read that left before the dirty
+victim data was written.
+
+Filter
+======
+
+Each bank holds 256 sets of 16 ways. A 128-bit macro word holds four ways of
+32 bits, way j of the word in bits 32j+31:32j. Tag macro t of a bank holds
+ways 4t to 4t+3 and sharer macro t the same ways. A bank is addressed by
+A[13:12], a set by A[21:14], and the tag is A[43:22].
+
+============  ==============================================================
+word          fields
+============  ==============================================================
+tag way       [21:0] tag, [24:22] state (0 invalid, 1 shared, 2 exclusive,
+              3 to 7 read as invalid), [31:25] check bits
+sharer way    [24] format (0 pointers, 1 coarse vector), [23:0] four 6-bit
+              core pointers at [5:0], [11:6], [17:12], [23:18], or [15:0]
+              coarse vector with bit k for cores 4k to 4k+3, [31:25] check
+              bits
+============  ==============================================================
+
+Unused pointers repeat pointer 0, so a line with one sharer has all four
+pointers equal. An exclusive line is in pointer format with all four
+pointers equal to the owner. Adding a fifth distinct core turns the pointers
+into the coarse vector. Removing a pointer (Evict by a listed sharer) packs
+the rest and repeats the new pointer 0. The all-zero word is a valid code
+word for an invalid way, so the filter clear writes zeros.
+
+ECC
+---
+
+Each way is a Hsiao (32,25) SEC-DED word. The column of check bit i in the
+H matrix is the unit vector e_i. The columns of data bits 0 to 24 are the
+first 25 weight-3 seven-bit vectors in increasing order (0x07, 0x0B, 0x0D,
+0x0E, 0x13, 0x15, 0x16, 0x19, 0x1A, 0x1C, 0x23, 0x25, 0x26, 0x29, 0x2A, 0x2C,
+0x31, 0x32, 0x34, 0x38, 0x43, 0x45, 0x46, 0x49, 0x4A). Check bit j is the XOR
+of the data bits whose column has bit j set.
+
+=====  ========================================================
+check  data bits
+=====  ========================================================
+0      0 1 2 4 5 7 10 11 13 16 20 21 23
+1      0 1 3 4 6 8 10 12 14 17 20 22 24
+2      0 2 3 5 6 9 11 12 15 18 21 22
+3      1 2 3 7 8 9 13 14 15 19 23 24
+4      4 5 6 7 8 9 16 17 18 19
+5      10 11 12 13 14 15 16 17 18 19
+6      20 21 22 23 24
+=====  ========================================================
+
+The syndrome is the recomputed check bits XOR the stored ones. Zero is clean,
+a syndrome equal to a column is a single error in that bit, and any other
+nonzero syndrome is a double error. ``secded_encode`` and
+``secded_syndrome`` in ``ha_pkg`` implement this.
+
+The R3 compare uses raw tags and has no ECC decode in its path. R3 also
+flags a nonzero syndrome in any of the 32 ways of the set, and such a flag
+cancels the lookup. The entry is then replayed once with the corrected flag
+set. The corrected replay reads the set, corrects every way, compares the
+corrected tags, writes the whole set back with the merged result and is never
+cancelled. It takes the bank for a few more cycles than a normal lookup,
+and the bank's ``ready`` is low meanwhile. After an ECC cancel the arbiter
+launches nothing else into that bank until every pending corrected replay in
+it has been launched. A stuck bit therefore costs one extra pass per lookup
+of that set, and the tracker never fills with replays.
+
+Corrected single errors are counted in ECC_CORR, one per way. A double error
+in a sharer way is read as a full coarse vector (all 64 cores snooped where
+a snoop is due) and rewritten with good check bits. A double error in a tag
+way is logged in ECC_FATAL with bank, set and way (the first one only), and
+the way is rewritten as invalid with good check bits. The line that it
+tracked is no longer tracked, which is why the error is fatal for the system.
+
+Victim choice
+-------------
+
+A read that misses needs a way. Held ways (those whose line has an active
+tracker or BI entry, from the CAM by set) are never chosen. Among the others,
+the lowest-numbered invalid way is taken if there is one. Otherwise the
+bank's 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, shifted every cycle
+outside the corrected path, reset to the bank number plus one) gives a start
+way, and the first way not held at
+or after it, counting modulo 16, is taken. The held mask and the start way
+are known at launch, so only the invalid flags come from the macros in R3.
+If all 16 ways are held, or a valid victim is needed and no BI entry was
+reserved at launch, the lookup is cancelled and replayed. R1 reserves a free
+BI entry for every launched read and releases it if the result needs none.
+
+A valid victim is written over in R5 by the new line. Its address is rebuilt
+from its tag, the set, the bank and ``SLICE_ID ^ H(A[43:12])``, and its BI
+entry snoops every core of its record with SnpInv. For an exclusive victim
+the BI entry first reserves a data-out credit and sends its SnpInv only once
+it holds one. Dirty victim data then goes from the data-in register to the
+data-out register in the next cycle as MemWr, taking priority over the line
+buffer for the data-out register. A line-buffer read that loses to it is
+simply repeated, since the row is still there. The BI entry frees at
+MemWrAck, or at its last SnpResp when no data was announced.
+
+Scrub and filter clear
+----------------------
+
+With SCRUB set to N (not 0), the arbiter issues a scrub lookup every N mesh
+cycles, counting from the previous scrub's launch. Scrubs walk all 1,024 sets
+with one counter whose two low bits are the bank and whose high bits are the
+set, so one pass takes 1,024 x N cycles. A scrub has the lowest priority,
+obeys the port and set rules, reads the set, corrects and writes back any
+single error, logs what it found, and returns ``LK_DONE``.
+
+After a mesh reset and after every MBIST run each bank writes zeros to its
+256 sets, one a cycle, with ``ready`` low. STATUS.filter ready rises when all
+four banks are done. The slice returns its first credits only then.
+
+Tracker
+=======
+
+Each tracker entry holds one request from allocation in R1 until it frees.
+It keeps the line address, opcode, requester core and transaction ID, its
+bank, set and way once the lookup is done, the chain link, counters of
+expected and received SnpResp, announced and received SnpData, a 64-bit
+byte mask of the bytes written by snoop data, and flags for MemRd sent,
+MemData in, dirty snoop data seen, and MemWr sent and acknowledged.
+
+The lookup writes the filter in R5 to the state that the transaction will
+leave, since the chain keeps every later request to the line away until the
+entry frees. Transactions never write the filter afterwards.
+
+The entry's life follows the rules of the interface document. In short, an
+entry frees only when CompAck, its MemData (if it sent MemRd) and the
+MemWrAck of every MemWr it sent are in. That way no late message lands on a
+reused home ID, and no later MemRd to the line can overtake a MemWr. CompData
+or Comp leaves only when every expected SnpResp is in and every announced
+SnpData is written. A MemWr of dirty snoop data leaves under the same
+condition as CompData, because it writes the merged whole line.
+
+Requests wait only for a free tracker entry, a free BI entry or the line
+ahead of them. The arbiter serves, in order of priority, corrected replays,
+wake-ups and replays (oldest first), the head of the request queue, and
+scrubs. The request queue is bypassed when it is empty.
+
+Protocol decisions
+==================
+
+These rules settle what the architecture left open. The interface document
+gives their effect at the ports.
+
+#. RdShared always grants shared, never a clean exclusive. RdUnique grants
+   exclusive. CleanUnique grants exclusive with Comp only if the filter
+   lists the requester by exact pointer. Otherwise it is served as RdUnique
+   with CompData, and cores accept either answer.
+#. MemRd leaves in R2 only for a read whose lookup R1 launched with no CAM
+   match on its line and no set-busy replay. A lookup cancelled later keeps
+   its entry and its MemRd. A chained or replayed read sends MemRd with the
+   lookup that is finally launched.
+#. CompData or Comp leaves only when every expected SnpResp is in, every
+   announced SnpData is written, and for CompData memory data or full-line
+   snoop data is in. The entry frees at CompAck, its MemData and the MemWrAck
+   of each of its MemWr.
+#. Dirty snoop data returned to a read, from SnpShared or SnpInv, is written
+   to memory by MemWr from the line buffer, and the entry waits for
+   MemWrAck.
+#. WbData is written to memory only if the lookup found the line exclusive
+   with the writer as owner. Otherwise the slice sends WbGrant, waits for
+   WbData and drops it. Evict by the exclusive owner invalidates the way,
+   Evict by an exactly listed sharer removes its pointer (the last one
+   leaves the way invalid), and any other Evict changes nothing.
+#. The filter is written in R5 to the state that the transaction will
+   leave. RdShared on an exclusive line leaves shared with the old owner and
+   the requester, and a fifth sharer turns the pointers into the coarse
+   vector.
+#. A bank takes a lookup in cycle c only if it took none in c-1 and none in
+   c-3. A lookup to a set in R2 to R5 is replayed, with no bypass.
+#. A BI entry snoops every sharer of its victim with SnpInv. For an
+   exclusive victim it first reserves a data-out credit. Dirty victim data
+   goes from the data-in register to the data-out register in the next
+   cycle as MemWr. The BI entry frees at MemWrAck, or at the last SnpResp
+   when no data was announced.
+#. MBIST start is refused unless ENABLE is 0 and the slice is idle. While
+   MBIST and the filter clear after it run, requests wait in the queue. The
+   filter clear after MBIST is automatic.
+#. Both resets last at least 64 ns. What a reset of one domain alone does is
+   given under Resets below. The pass-through has no reset.
+
+Beyond these, we had to settle a few details that the RTL and the reference
+model must follow: the ECC cancel rule and the arbiter's bank exclusion
+above, the BI reservation at launch, the victim rule with its LFSR, the
+PROTO_ERR codes, the full byte mask on SnpData to a BI entry, the copy of
+the whole configuration on any configuration write, and the bound of 10 wait
+states on mesh-side AHB-Lite accesses.
+
+Two Murphi models check these rules before the tracker and filter RTL is
+written (``make model``). One covers the messages, with memory as an agent
+on unordered channels and more lines than ways in one set. The other covers
+the lookup pipeline cycle by cycle with its tables, stalls and replays. Their
+results and what they leave out are kept with the models.
+
+Clocks, modes and resets
+========================
+
+=========  =============  ========  ==============  ========================
+clock      port           period    setup / hold    domain
+                                    uncertainty
+=========  =============  ========  ==============  ========================
+mesh_clk   ``mesh_clk``   909 ps    25 / 8 ps       everything but the
+           (west)                                   AHB-Lite side
+fab_clk    ``fab_clk``    4.0 ns    120 / 8 ps      AHB-Lite slave and
+           (east)                                   register file
+shift      both ports     5.0 ns    150 / 8 ps      scan shift only
+=========  =============  ========  ==============  ========================
+
+``mesh_clk`` and ``fab_clk`` are asynchronous. Nothing crosses between them
+but four things, each through ``ha_sync`` two-flop synchronizers:
+
+* the configuration copy from fab to mesh (request and acknowledge levels,
+  the data held stable while the request is up),
+* the register access from fab to mesh (request and acknowledge levels, the
+  address, write data and read data held stable),
+* the mesh-domain reset state, seen by the fab side,
+* the configuration copy request that the mesh side raises after its reset.
+
+Every handshake is four-phase, so a reset of either side leaves it in a state
+that the other side completes by itself. The held data is constrained with a
+data-path-only maximum delay of one destination period, not cut.
+
+==========  ==============  =========================  ===================
+mode        ``scan_en``     BIST select registers      clocks
+==========  ==============  =========================  ===================
+func        0               0                          mesh_clk, fab_clk
+mbist       0               1 (macros driven by BIST)  mesh_clk, fab_clk
+shift       1               any                        both ports at 200
+                                                       MHz
+==========  ==============  =========================  ===================
+
+Clock gates (``ha_clock_gate``) take ``scan_en`` on their test enable, and
+their enable is forced while their domain is in reset so that the gated flops
+see the synchronous reset.
+
+Resets
+------
+
+``mesh_rst_n`` is asserted asynchronously and released through
+``ha_reset_sync``, whose two flops have an asynchronous clear and stay off
+the scan chains. Every other mesh-domain flop uses the synchronized
+``mesh_rst`` as a synchronous reset, because ASAP7 has no scan flop with an
+asynchronous reset. ``fab_rst_n`` is the AHB-Lite HRESETn, which the system
+releases in step with ``fab_clk``. ``ha_ahb_regs`` uses it directly as a
+synchronous reset, so the slave can take a transfer in the first cycle after
+it.
+
+Both resets must be held at least 64 ns, which is 16 fab cycles and 71 mesh
+cycles (64 / 0.909 = 70.4, rounded up). The table gives what each reset has
+to clear and how long that takes.
+
+==========  =====================================  =====================
+reset       must clear                             takes
+==========  =====================================  =====================
+mesh        synchronizer assertion and every       1 to 3 mesh cycles
+            mesh flop, clock gates forced open
+mesh        the fab side sees the mesh reset,      up to 3 fab cycles
+            ends a waiting access with ERROR and   plus 1, 16 ns
+            drops its request
+fab         every fab flop, AHB-Lite slave         1 fab cycle
+fab         the mesh side sees the request drop    3 mesh plus 3 fab
+            and drops its acknowledge, the fab     cycles, about 15 ns
+            side sees it low before its next
+            access
+==========  =====================================  =====================
+
+The longest item is 16 ns, so 64 ns gives four times that. It also lets the
+testbench hold both resets with one figure.
+
+A mesh reset is the mesh-wide reset, so the mesh stop and the cores' caches
+are reset with the slice. The mesh domain returns to its reset state, MBIST
+is stopped, the error logs and BIST results are cleared, the filter clear
+runs, and the slice owes its credits again. The mesh side asks the fab side
+for a new copy of the configuration as soon as it leaves reset, and until the
+copy arrives ENABLE is 0 there. AHB-Lite accesses to mesh-side registers end
+with ERROR while the fab side sees the mesh domain in reset.
+
+A fab reset alone returns the register file to its reset values and aborts
+any AHB-Lite transfer. The mesh domain keeps its copy of the configuration
+and keeps running, including any MBIST run. The next configuration write
+copies the whole register file again.
+
+The pass-through has no reset and keeps running through both. No port takes a
+transfer while the logic behind it is in reset. The ``ms_*`` inputs are
+covered by the credits, the AHB-Lite slave ignores transfers while
+``fab_rst_n`` is low, and mesh-side registers answer ERROR.
+
+Floorplan
+=========
+
+The two macro rows sit against the north and south edges and the logic fills
+the band between them.
+
+::
+
+   north edge: vl_sb_in (M5), vl_nb_out (M7), bit-aligned with the south edge
+   +----+-----------------------------------+-----------------------------------+
+   |port| bank 0: 4 facing pairs            | bank 1: 4 facing pairs            | 84 um
+   |regs| (tag t, sharer t)                 |                                   |
+   +----+-----------------------------------+-----------------------------------+
+   | line buffer | ingress, tracker, CAM,   | bank pipes 0 and 1 | AHB-Lite,    |
+   |             | BI table, egress         |                    | MBIST        | about
+   |  pass-through strip, 8 rows at mid-height, full width                      | 105 um
+   |             |                          | bank pipes 2 and 3 |              |
+   +----+-----------------------------------+-----------------------------------+
+   |port| bank 2                            | bank 3                            | 84 um
+   |regs|                                   |                                   |
+   +----+-----------------------------------+-----------------------------------+
+   south edge: vl_sb_out (M5), vl_nb_in (M7)
+   west: ms_* on M4 in the band and M6 beside the rows
+   east: ahb_*, fab_*, scan_* on M4 in the band
+
+Die
+---
+
+The die follows from 62% starting utilization at 1.25:1.
+
+=====================================  =================
+item                                   value
+=====================================  =================
+32 macros 256x128, 16.72 x 84 um       44,943 um2
+8 macros 64x64, 8.36 x 28 um           1,873 um2
+standard cells after scan replacement  11,000 um2 (estimate)
+total                                  57,816 um2
+core area at 62%                       93,252 um2
+height, sqrt(93,252 / 1.25)            273.1 um
+width, 1.25 x height                   341.4 um
+band, 273.1 - 2 x 84                   105.1 um
+=====================================  =================
+
+The cell area is an estimate for about 82,000 cells at 64 tracker entries
+and is fixed by trial synthesis, which also fixes TRACKER_ENTRIES and so the
+die. A row of 16 macros in eight facing pairs with 8 um channels is
+16 x 16.72 + 8 x 8 = 331.5 um wide. That leaves a column of about 10 um at
+the west end of each row for the port registers of the pins beside it. The
+row sets a floor on the width of about 340 um (the row and a column of at
+least 8 um). At that width and 1.25:1 the core is 92,500 um2, so 62%
+utilization needs at least about 10,500 um2 of cells. If trial synthesis
+gives much less, the channels go down to 6 um (row 315.5 um) before the
+utilization starts below 62%.
+
+Macros
+------
+
+In each row the macros form facing pairs, the left one in MY and the right
+one in R0, so that their M4 pin edges face a 6 to 8 um channel. The channel
+holds the BIST mux of the wrappers and the R3 compare of the pair. Pair t of
+a bank is tag macro t and sharer macro t, so the compare of ways 4t to 4t+3
+and the selection of their sharer words stay in one channel. Only a 4-way OR
+of the selected words and the hit and invalid flags cross the bank to the
+R3 registers in the band. Bank 0 is the west half of the north row, bank 1
+the east half, bank 2 the west half of the south row and bank 3 the east
+half. The eight line-buffer macros sit at the west end of the band next to
+the data ports. Macro positions are set by a script that finds the macros by
+query, and are frozen at RTL freeze. Macros block M1 to M4 only, so the
+pass-through and the bank address wires cross them on M5 to M7.
+
+Pins
+----
+
+=====  ================================  =====  =========  ===================
+edge   ports                             pins   edge (um)  layers and pitch
+=====  ================================  =====  =========  ===================
+west   ``ms_*`` (1,484),                 1,486  273.1      M4 in the band,
+       ``mesh_clk``, ``mesh_rst_n``                        M6 beside the rows
+north  ``vl_sb_in``, ``vl_nb_out``       1,152  341.4      M5 and M7, 0.576 um
+south  ``vl_sb_out``, ``vl_nb_in``       1,152  341.4      M5 and M7, 0.576 um
+east   ``ahb_*`` (93), ``fab_clk``,      144    273.1      M4 in the band
+       ``fab_rst_n``, ``scan_*`` (49)
+=====  ================================  =====  =========  ===================
+
+The west count is the sum of the six channels: request 98, snoop 82,
+response in 50, response out 50, data in 602 and data out 602. Over 273.1 um
+that is a mean pitch of 184 nm. At three tracks per pin the band gives
+105.1 / 0.144 = 730 pins on M4 and the two rows give 168 / 0.192 = 875 pins
+on M6, 1,605 together, which leaves 8% spare. The data-in pins go beside the
+north row and the upper band, the data-out pins beside the south row and the
+lower band, and the request, snoop and response pins in the middle of the
+band next to the tracker.
+
+On the north and south edges bit i of each link is at x0 + 0.576 i um, the
+southbound link on M5 and the northbound link on M7 at the same x. 0.576 um
+is 12 M5 tracks and 9 M7 tracks, so both layers stay on grid, and the 576
+bits span 331.8 um. Bit i of ``vl_sb_in`` and ``vl_sb_out`` are at the same
+x, and so are bit i of ``vl_nb_out`` and ``vl_nb_in``, so tiles abut. The
+pin order written from the routed design is the reference for integration.
+The east edge has 144 pins on M4 in the band, a pitch of about 0.7 um.
+
+Pass-through strip
+------------------
+
+The 1,152 pass-through flops need 1,152 x 1.35 um = 1,555 um of row (SDFHx1).
+They sit in a strip of 8 rows (2.16 um) at mid-height, each under its bit's
+x. The strip holds 8 x 341.4 = 2,731 um of row, so it is 57% full. Its edge is
+273.1 / 2 - 1.08 = 135.5 um from either die edge, within the 140 um of wire
+allowed on each side. Each ``vl_*`` path has 500 ps outside the block, so
+909 - 25 - 500 = 384 ps remain for the flop and about 135 um of M5 or M7
+wire on each side, with a buffer where placement needs one.
+
+Power
+-----
+
+Standard cells get M1 and M2 rails. M8 and M9 carry the straps, and M5 straps
+are used only over the macros, to join their M4 supply pins to M8. Signals
+route on M1 to M7. The static IR drop is judged with feed points on the M9
+straps at a 50 um pitch, where the chip grid's drop points are assumed to
+lie. The block's share of the chip's drop is 3% per rail, which is 18.9 mV
+of the 0.63 V at the slow corner. The macros take 32 x 2.0 + 8 x 0.8 =
+70.4 mW, all active, and the cells add the power that the sustained workload
+gives.
+
+Clock tree
+----------
+
+The ``mesh_clk`` tree starts at the die centre, fed from the west pin, and
+brings the port registers (``ms_*`` and ``vl_*``) within 30 ps of its mean
+arrival. The SRAM clock pins are on the same tree as the registers, and each
+R3 register shares as much of its branch with its macros as placement
+allows, to keep OCV on the uncommon branches small. ``fab_clk`` has a small
+tree of its own at the east end. SLVT cells stay at 25% of all cells or less,
+and LVT is unrestricted.
+
+Budgets
+=======
+
+Stage R3
+--------
+
+R3 starts at the macro clock pin and ends at the R3 register in the band.
+The SRAM views are typical-only, so their arcs get a 10% derate, and the
+figures below that rest on them are estimates.
+
+===========================================  ========
+item                                         ps
+===========================================  ========
+period                                       909
+setup uncertainty                            -25
+SRAM clock to output, 218 x 1.10             -240
+setup at the R3 register (allowance)         -50
+left for wire, compare and select            594
+same at nominal delay under 5% OCV, / 1.05   566
+===========================================  ========
+
+The 566 ps must hold the M4 exit from the macro, the 22-bit compare of four
+ways in the channel, the hit and invalid flags across the bank, victim
+choice, a 16-to-1 select of two 32-bit words and the wire to the band. The
+design review's estimate of this cone left about 30 ps in RVT, so the cone
+is built with LVT and, where needed, SLVT cells. Placed timing at SS decides,
+and the figure is recorded in the runs table.
+
+R2 has more room. From the west launch register (about 95 ps clock to output
+at SS in RVT) to a macro input with its 50 ps setup derated to 55 ps, 734 ps
+remain, or 699 ps under OCV, for up to about 330 um of buffered wire to the
+far bank.
+
+Stage R1 and the CAM
+--------------------
+
+R1 starts at the request port register or the queue and ends at the launch
+register and the new entry. 909 - 25 - 95 (clock to output) - 20 (setup)
+leaves 769 ps, or 732 ps under OCV. The design review estimated the CAM
+stage, 38-bit compares over up to 80 entries and the reduction to match,
+chain tail and held ways, at about 570 ps. That leaves about 160 ps for the
+arbiter and the launch mux. The CAM is wire-bound, so the tracker's address
+registers are placed around the compare at the west end of the band.
+
+Ports
+-----
+
+Every ``ms_*`` path is a single wire between the pin and its register, with
+360 ps outside the block, so 909 - 25 - 360 = 524 ps remain for the wire and
+the setup or the clock to output. AHB-Lite has 1.8 ns outside out of 4.0 ns.
+
+Flops and scan chains
+---------------------
+
+There are 24 chains of at most 700 flops, which allows 16,800 scan flops.
+Our budget is 16,000 (667 a chain) to keep the chains balanced with room to
+spare. The count below is the architecture's estimate at 64 entries, and
+trial synthesis counts it.
+
+=================================================  =======
+group                                              flops
+=================================================  =======
+tracker (4,096 of them byte masks)                 9,700
+``ms_*`` port registers                            1,484
+pass-through                                       1,152
+four filter banks                                  1,500
+BI table                                           800
+line-buffer write stage                            590
+AHB-Lite side, MBIST and control                   800
+total (estimate)                                   16,026
+=================================================  =======
+
+That is 0.2% over the budget and 4.6% under the chain limit. If the count
+comes out over 16,800, the line-buffer write stage goes first (its mask can
+be formed in the port register's cycle), then the request queue, and the
+entry count comes down only if the cell count also allows it. The reset
+synchronizer flops stay off the chains, and no chain ends on a
+synchronizer's first stage. A lockup latch is placed wherever a chain passes
+from one clock tree to the other.
+
+MBIST
+-----
+
+March C- has 10 operations per address, in six elements (w0, then up r0 w1,
+up r1 w0, down r0 w1, down r1 w0, and r0).
+On the 256-word macros that is 10 x 256 x 2 backgrounds = 5,120 cycles, and
+the 64-word register files finish within the same time. The backgrounds are
+all zeros and a checkerboard (0x5555... at even addresses and 0xAAAA... at
+odd ones). All 40 macros run at once. Start and stop add a cycle to set the
+select registers, two cycles to drain the read compare and a cycle to
+release the selects, so BIST_CYCLES is at most about 5,140. The filter clear
+of 256 cycles that follows is not counted there, and even with it the run
+stays under 5,400 cycles, within the limit of 6,000.
+
+Latency and throughput
+----------------------
+
+The first snoop is on the pins in cycle 7 of at most 8, as the pipeline
+above shows.
+
+The slice must sustain TRACKER_ENTRIES / 150 requests a cycle against the
+testbench's memory model. A read's entry lives as follows in the sustained
+workload.
+
+=====  ==============================================================
+cycle  event
+=====  ==============================================================
+0      request on the pins
+1      R1, entry allocated
+3      MemRd on the pins
+131    MemData on the pins (128 cycles later)
+132    data written into the line buffer
+135    CompData on the pins
+139    CompAck on the pins (4 cycles later)
+141    entry free
+=====  ==============================================================
+
+With the cycle in which the freed entry is taken again, a read holds its
+entry for about 142 cycles, plus about 3 cycles of waiting for a bank. At
+64 entries that gives 64 / 145 = 0.44 requests a cycle against the required
+64 / 150 = 0.43, a margin of 3%. Snoops and dirty data do not lengthen the
+life, since SnpResp comes back in 4 cycles and MemWrAck 32 cycles after a
+MemWr that leaves near cycle 14, both long before MemData.
+
+The channels themselves are close to full at this rate. From the workload
+mix (a quarter of the reads hit, every miss evicts a valid victim with about
+one sharer, and about 15% of the reads cause a MemWr) we estimate per
+request about 2 snoop-channel flits and 2.1 response-in flits, which is 0.85
+and 0.91 flits a cycle. The slice returns a response-in credit 2 cycles after
+the flit, so with 4 credits the mesh stop keeps up as long as its own side of
+the loop takes at most 2 cycles. The same holds for the snoop channel, where
+the mesh stop must return credits within 2 cycles of a flit. The BI table is
+about half busy, with a clean victim's entry living about 12 cycles and a
+dirty one about 46. These figures are estimates, and the sustained run
+measures the throughput and the BI occupancy.
+
+Estimates fixed by trial synthesis
+==================================
+
+===============================  ===========================================
+figure                           fixed by
+===============================  ===========================================
+cell count and area              first synthesis (about 82,000 cells and
+                                 11,000 um2 estimated)
+TRACKER_ENTRIES                  set within 16 to 64 to come nearest
+                                 82,000 cells
+die and band                     cell area at 62% and 1.25:1
+scan flop count                  first synthesis (16,026 estimated)
+R3 and CAM stage delay           placed timing at SS, on typical-only SRAM
+                                 views with the 10% derate
+===============================  ===========================================
