@@ -253,4 +253,16 @@ package ha_pkg;
     return upper[5:0] ^ upper[11:6] ^ upper[17:12] ^ upper[23:18] ^ upper[29:24] ^ {4'b0, upper[31:30]};
   endfunction
 
+  // Snoop job from a lookup result to the snoop sequencer
+  typedef struct packed {
+    logic valid;
+    logic [HOME_W-1:0] home;
+    logic invalidate;
+    logic [ADDR_W-1:0] addr;
+    sharers_t sharers;
+    logic [CORE_W-1:0] requester;
+    logic skip_requester;
+    logic need_credit;
+  } ha_snoop_job_t;
+
 endpackage
