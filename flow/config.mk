@@ -1,0 +1,50 @@
+# Flow settings of bucheon_ha, by stage
+
+# Design
+export DESIGN_TOP = bucheon_ha
+export TRACKER_ENTRIES ?= 64
+export MACRO_NAMES = fakeram_256x128 fakeregfile_64x64
+
+# Libraries: slow corner; LVT is unrestricted and SLVT stays under 25% of the cells
+export CORNER = SS
+export VT_FLAVOURS = LVT RVT SLVT
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Synthesis: flops and most cells in LVT; SLVT is left to timing repair
+export SYNTH_VT = LVT RVT
+
+# Floorplan
+export CORE_UTILIZATION = 62
+export CORE_WIDTH_OVER_HEIGHT = 1.25
+export CORE_MARGIN = 1.08
+export TAP_DISTANCE = 25
+
+# Macros
+export MACRO_CHANNEL_MAX = 8.0
+export MACRO_CHANNEL_MIN = 6.0
+export MACRO_HALO = 1.0
+export LINE_BUFFER_FIRST_CHANNEL = 0
+export LINE_BUFFER_STRIP_GAP = 4.0
+
+# Pins
+export LINK_PIN_MARGIN = 4.0
+export WEST_PIN_MARGIN = 2.0
+
+# Power grid
+export RAIL_WIDTH = 0.018
+export M9_STRAP_WIDTH = 1.6
+export M9_STRAP_SPACING = 1.0
+export MACRO_M8_WIDTH = 1.6
+export MACRO_M8_PITCH = 10.8
+export MACRO_M5_WIDTH = 0.12
+export MACRO_M5_PITCH = 2.16
+
+# Scan
+export SCAN_CHAINS = 24
+export SCAN_CHAIN_MAX = 700
+
+# Placement
+export PASSTHRU_STRIP_ROWS = 8
+export PLACE_DENSITY = 0.68
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
