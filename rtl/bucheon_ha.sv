@@ -2,7 +2,7 @@
 module bucheon_ha
   import ha_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 64
+  parameter int TRACKER_ENTRIES = 21
 ) (
   input  logic mesh_clk,
   input  logic mesh_rst_n,

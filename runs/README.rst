@@ -1,0 +1,19 @@
+====
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and the 10% derate on the SRAMs' typical-only views, so every slack that
+involves an SRAM pin is an estimate. Area is the core's cell and macro area as the stage reports it.
+Records of the runs that decided something are beside this table.
+
+=====  ==========  =======  =========  ==========  =========  ==========  ========  =========  =======================
+run    stage       entries  WNS (ps)   TNS (ps)    hold (ps)  overflow    DRC       area um2   record
+=====  ==========  =======  =========  ==========  =========  ==========  ========  =========  =======================
+s1     synthesis   64       -725.6     -2,191,520  n/a        n/a         n/a       63,545     `001 <001_trial_synthesis.rst>`_
+s2     synthesis   20..32   see record see record  n/a        n/a         n/a       see record `001 <001_trial_synthesis.rst>`_
+p1     placement   64       -26.3      -3,352.7    -6.7       137 edges   n/a       61,879     `002 <002_first_placement.rst>`_
+=====  ==========  =======  =========  ==========  =========  ==========  ========  =========  =======================
+
+Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
+is the number of global-route cell edges short of tracks in the congestion estimate after placement.
