@@ -7,18 +7,23 @@ it. Each row gives a fault that was shown with a failing case, its severity,
 the fix now in the specification, and the model, bench run or layout run that
 covers it. DR-1 to DR-9 come from the review of the architecture. DR-10 was
 found while fixing the pipeline timing and DR-11 while writing the
-specification. R2-1 to R2-6 come from a second review of the plan. Bench runs
-are named by their ``+test`` argument. None of them has run yet, so each is
-marked planned, and the results will go into the runs table.
+specification. R2-1 to R2-6 come from a second review of the plan, and PM-1
+from the protocol models. The model column names the Murphi model that checks
+the fixed rule and, in parentheses, its known-bad variants of the rule, which
+fail there as expected (see the document Protocol models, section Known-bad
+rules). Bench runs are named by their ``+test`` argument. None of them has
+run yet, so each is marked planned, and the results will go into the runs
+table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 8 30 22
+   :widths: 7 30 8 27 12 20
 
    * - id
      - failing case
      - severity
      - fix
+     - model
      - covered by
    * - DR-1
      - An entry freed at CompAck while its MemRd or MemWr was outstanding.
@@ -27,7 +32,8 @@ marked planned, and the results will go into the runs table.
      - serious
      - An entry frees only when CompAck, its MemData and the MemWrAck of
        every MemWr it sent are all in.
-     - Message model. ``+test=races`` with a dirty owner answering early,
+     - messages (variant 1)
+     - ``+test=races`` with a dirty owner answering early,
        memory answering late and the entry reused (planned).
    * - DR-2
      - A fill takes as victim a way whose line has a live transaction. The
@@ -37,8 +43,9 @@ marked planned, and the results will go into the runs table.
      - The CAM matches bank and set as well and returns the ways held by
        tracker and BI entries. Victim choice leaves them out, and a lookup
        with all 16 held is replayed.
-     - Message and pipeline models. ``+test=victims`` filling one set with
-       live transactions and then missing in it (planned).
+     - messages (variant 7), pipeline (variants 3 and 4)
+     - ``+test=victims`` filling one set with live transactions and then
+       missing in it (planned).
    * - DR-3
      - Four data-in credits but one data register. Dirty victim data that
        waits for a data-out credit is overrun by the next flits.
@@ -46,6 +53,7 @@ marked planned, and the results will go into the runs table.
      - Responses and data in never wait. A BI entry for an exclusive victim
        reserves a data-out credit before its SnpInv, so the victim data
        leaves at once.
+     - none
      - ``+test=credits`` with data-out credits withheld while dirty victims
        and memory data arrive back to back (planned).
    * - DR-4
@@ -53,8 +61,10 @@ marked planned, and the results will go into the runs table.
        forever, and the tracker fills up.
      - serious
      - The replay on corrected words is never cancelled. A sharer double
-       error reads as a full coarse vector, and a tag double error is logged
-       as fatal with bank, set and way.
+       error is rewritten as a full coarse vector. A tag double error stays
+       in the macro, is logged as fatal with bank, set and way, and its way
+       is never matched or chosen.
+     - none, the models leave out ECC
      - ``+test=ecc`` with single, double and stuck errors in tag and sharer
        ways, checking progress and the error log (planned).
    * - DR-5
@@ -63,6 +73,7 @@ marked planned, and the results will go into the runs table.
      - medium
      - The slave and register file use ``fab_rst_n`` directly as a
        synchronous reset.
+     - none
      - ``+test=reset_fab`` with a write and a read in the first cycle after
        the reset (planned).
    * - DR-6
@@ -72,6 +83,7 @@ marked planned, and the results will go into the runs table.
      - medium
      - A response that announces data keeps the entry waiting until that
        data is written.
+     - messages (variant 3)
      - ``+test=races`` with SnpData after MemData although its SnpResp came
        first (planned).
    * - DR-7
@@ -80,6 +92,7 @@ marked planned, and the results will go into the runs table.
      - medium
      - 16 BI entries. The bench memory acknowledges writes after 32 cycles
        and the workload makes half the exclusive victims dirty.
+     - none
      - ``+test=workload``, throughput figure and BI occupancy (planned).
    * - DR-8
      - A bank that holds its port from R2 to R6 takes a lookup every 5
@@ -88,8 +101,9 @@ marked planned, and the results will go into the runs table.
      - Victim chosen in R3 from raw states, merge and encode in R4, write in
        R5. A bank takes a lookup every second cycle and the filter one a
        cycle.
-     - Pipeline model. ``+test=banks`` with back-to-back lookups to
-       alternating banks (planned). Placed R3 timing at SS.
+     - pipeline
+     - ``+test=banks`` with back-to-back lookups to alternating banks
+       (planned). Placed R3 timing at SS.
    * - DR-9
      - Pass-through flops were placed both next to their pins and in one row
        at mid-height. 1,152 SDFHx1 need about 1,555 um of row, so neither
@@ -98,6 +112,7 @@ marked planned, and the results will go into the runs table.
      - Registers at the pin apply to ``ms_*`` only. Pass-through flops sit
        in an 8-row strip at mid-height under their bit's x, with up to 140 um
        of wire each side.
+     - none
      - Floorplan check in CI. Placed timing of the ``vl_*`` paths against
        their 500 ps budgets.
    * - DR-10
@@ -107,8 +122,8 @@ marked planned, and the results will go into the runs table.
      - serious
      - The arbiter launches into a bank in cycle c only if that bank took no
        lookup in c-1 and none in c-3.
-     - Pipeline model. ``+test=banks`` with back-to-back lookups to one bank
-       (planned).
+     - pipeline (variant 1)
+     - ``+test=banks`` with back-to-back lookups to one bank (planned).
    * - DR-11
      - A read whose lookup is cancelled by an ECC error has sent MemRd but
        does not know its way. Another fill into that set (the corrected
@@ -116,11 +131,13 @@ marked planned, and the results will go into the runs table.
        completes with MemData older than the victim's dirty data.
      - serious
      - After an ECC cancel the arbiter launches nothing into that bank but
-       the pending corrected replays, and it never launches a lookup that
-       the bank will refuse. An assertion checks that no read with a MemRd
-       gets ``LK_REPLAY``.
-     - Pipeline model. ``+test=ecc`` with an error in a set that has a live
-       read and a miss waiting for a victim (planned).
+       the pending corrected replays, which launch only into a bank with
+       nothing in R2 to R5 and hold it until their result returns. A lookup
+       that reaches the bank during its set correction comes back as
+       ``LK_REPLAY`` and is relaunched as a corrected replay too.
+     - none, the models leave out ECC
+     - ``+test=ecc`` with an error in a set that has a live read and a miss
+       waiting for a victim (planned).
    * - R2-1
      - A read of V is in R1 while an older lookup in R3 picks V as victim.
        The read's MemRd leaves although its lookup is replayed for the busy
@@ -130,8 +147,9 @@ marked planned, and the results will go into the runs table.
      - MemRd leaves only with a launched lookup that R1 neither replays nor
        holds back. A read chained or replayed in R1 sends it with the lookup
        finally launched.
-     - Pipeline model. ``+test=victims`` with a read of the victim line in
-       the cycles around the evicting lookup (planned).
+     - pipeline (variant 2)
+     - ``+test=victims`` with a read of the victim line in the cycles around
+       the evicting lookup (planned).
    * - R2-2
      - The owner's SnpResp comes after MemData. CompData leaves with stale
        data, CompAck frees the entry, and the late SnpResp and SnpData land
@@ -139,6 +157,7 @@ marked planned, and the results will go into the runs table.
      - serious
      - CompData or Comp leaves, and the entry frees, only when every
        expected SnpResp and every announced SnpData is in.
+     - messages (variant 2)
      - ``+test=races`` with snoop responses delayed past MemData (planned).
    * - R2-3
      - RdUnique takes a dirty line from its owner with SnpInv. The new owner
@@ -147,6 +166,7 @@ marked planned, and the results will go into the runs table.
      - serious
      - Dirty SnpInv data returned to a read is written to memory by MemWr,
        as for SnpShared, and the entry waits for MemWrAck.
+     - messages (variant 4)
      - ``+test=writeback`` with RdUnique from a dirty owner, Evict by the new
        owner and a read afterwards (planned).
    * - R2-4
@@ -156,6 +176,7 @@ marked planned, and the results will go into the runs table.
      - serious
      - CleanUnique is served as RdUnique with CompData unless exact pointers
        list the requester. Cores accept Comp or CompData.
+     - messages (variant 6)
      - ``+test=races`` with two CleanUnique to one shared line (planned).
    * - R2-5
      - An old WriteBack is looked up after the line went through a new owner
@@ -164,6 +185,7 @@ marked planned, and the results will go into the runs table.
      - serious
      - WbData is written only when the filter holds the writer as exclusive
        owner by pointer. Otherwise it is acknowledged and dropped.
+     - none, variant 5 needs a third core
      - ``+test=writeback`` with a delayed WriteBack and five sharers
        (planned).
    * - R2-6
@@ -173,5 +195,16 @@ marked planned, and the results will go into the runs table.
      - serious
      - The mesh stop returns its first credits only after it has seen the
        slice's first credit.
+     - none, the models leave out credits
      - ``+test=credits`` and ``+test=reset_mesh`` with both release orders
        (planned).
+   * - PM-1
+     - A BI entry frees at MemWrAck. A dirty victim's SnpData, and so its
+       MemWr and MemWrAck, arrive before its SnpResp, which then lands on a
+       freed or reused BI entry.
+     - serious
+     - A BI entry frees only when every SnpResp it expects is in and, if
+       data was announced, the MemWrAck of its MemWr is in.
+     - messages (variant 8)
+     - ``+test=victims`` with a dirty victim whose SnpData, MemWr and
+       MemWrAck come before its SnpResp (planned).

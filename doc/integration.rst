@@ -80,17 +80,16 @@ which is what tells it that the slice has left reset. A fabric reset alone
 does not disturb mesh traffic. A mesh reset alone leaves the fabric-side
 registers as they are, and AHB-Lite accesses to mesh-side registers (offset
 0x020 and above) end with ERROR until the fabric side sees the mesh domain
-out of reset.
+out of reset, including an access that the reset cuts.
 
 Credits
 =======
 
 The slice grants 4 request, 4 response-in and 4 data-in credits. The mesh
-stop may grant up to 15 on each of the slice's three output channels. At the
-required rate the snoop and response-in channels carry close to one flit a
-cycle (estimate), so the mesh stop should send a flit on a credit and return
-a credit within 2 cycles on its side, or grant more than 4 on the snoop
-channel.
+stop may grant up to 15 on each of the slice's three output channels. The
+throughput estimate in the specification assumes that the mesh stop's part
+of each credit loop on the snoop and response-in channels takes at most
+about 11 cycles.
 
 Configuration
 =============
@@ -104,20 +103,21 @@ After both resets, software programs the slice in this order:
 #. Optionally write SCRUB (0x010) with the scrub interval in mesh cycles.
 #. Write CTRL (0x004) with ENABLE = 1.
 
-Each write copies the whole configuration into the mesh domain, so ENABLE
-must come last. Request credits start once ENABLE has arrived there and the
-filter is clear (STATUS bit 0). After a mesh reset alone the mesh domain
-fetches the configuration again by itself. After a fabric reset alone the
-register file is back at its reset values while the mesh domain keeps
-running on its copy, and software must repeat the whole sequence. The first
-of those writes copies ENABLE = 0, which stops request credits until CTRL is
-written.
+Each write is copied into the mesh domain with the other fields written
+since the last copy. ENABLE comes last, so that the slice starts with the
+other fields in place. Request credits start once
+ENABLE has arrived there and the filter is clear (STATUS bit 0). After a
+mesh reset alone the slice copies every field from the register file again
+by itself. After a fabric reset alone the register file is back at its
+reset values while the mesh domain keeps running on its copy, which no
+write changes beyond the field written. Software should then repeat the
+whole sequence, so that a later mesh reset finds the register file set.
 
 MBIST
 =====
 
-MBIST tests all 40 macros at speed with March C- and two backgrounds in about
-5,140 mesh cycles, plus a 256-cycle filter clear afterwards.
+MBIST tests all 40 macros at speed with March C- and two backgrounds in a
+little over 5,100 mesh cycles, followed by a filter clear.
 
 #. Write CTRL with ENABLE = 0.
 #. Read STATUS (0x020) until bit 1 (slice idle) is set.

@@ -373,10 +373,9 @@ Messages and home IDs
 
 Every message that the slice sends out carries a 7-bit home ID, and every
 message back to the slice echoes it. Tracker entry e has home ID
-``{1'b0, e[5:0]}`` (0 to TRACKER_ENTRIES-1) and back-invalidation (BI)
-entry b has ``{1'b1, 2'b00, b[3:0]}`` (64 to 79). TRACKER_ENTRIES is 64 unless trial
-synthesis lowers it (16 to 64). The testbench reads it from the top
-parameter.
+``{1'b0, e[5:0]}`` and back-invalidation (BI) entry b has
+``{1'b1, 2'b00, b[3:0]}`` (64 to 79). TRACKER_ENTRIES is 21, so tracker
+home IDs are 0 to 20. The testbench reads the count from the top parameter.
 
 ==============  ===========  ======================  ==========================
 message         channel      home ID                 answered by
@@ -612,8 +611,8 @@ any of the four cycles before) is replayed without a MemRd and tried again
 later. A fill never takes as victim a way whose line has an active tracker or
 back-invalidation entry. A read that misses while all 16 ways of its set are
 held, or while it needs a valid victim and no back-invalidation entry is
-free, keeps its tracker entry and is replayed until it gets one. The testbench can see these only as
-delays.
+free, keeps its tracker entry and is replayed until it gets one. The
+testbench can see these only as delays.
 
 Victims
 -------
@@ -622,15 +621,19 @@ A read that misses takes an invalid way of its set if one is free, otherwise
 a pseudo-random valid way. Which way is taken is free, and the testbench
 must not predict it. A valid victim gets a back-invalidation entry, which
 sends SnpInv under its own home ID to every core of the victim's record
-(every core of each set bit for a coarse vector). For an exclusive victim it first reserves a data-out
-credit and sends the SnpInv only once it holds one. Dirty victim data is
-forwarded as MemWr two cycles after its SnpData was on the pins. The entry
-frees at MemWrAck, or at the last SnpResp when no data was announced.
+(every core of each set bit for a coarse vector). For an exclusive victim it
+first reserves a data-out credit and sends the SnpInv only once it holds
+one. Dirty victim data is forwarded as MemWr two cycles after its SnpData
+was on the pins. The entry frees only when every SnpResp it expects is in
+and, if a SnpResp announced data, the MemWrAck of that MemWr is in. The
+SnpData, and so the MemWr and its MemWrAck, may all come before the
+SnpResp that announces the data.
 
 The filter already holds the new line when the back-invalidation starts.
 A request for the victim line that arrives while the entry is active waits
-behind it and then misses. A read of the victim line therefore reads memory
-only after the dirty victim data was acknowledged there.
+until the entry frees, and is then looked up and misses. Its MemRd leaves
+with that lookup, so a read of the victim line reads memory only after the
+dirty victim data was acknowledged there.
 
 WriteBack or Evict against a snoop
 ----------------------------------
@@ -639,11 +642,13 @@ A core may have a WriteBack or Evict in flight when a snoop for the same line
 reaches it. The core answers the snoop from its write-back buffer, with data
 if the line was dirty. When the WriteBack or Evict is then looked up the
 filter no longer lists the core as exclusive owner. A WriteBack then gets
-WbGrant, its WbData is dropped and the filter is left unchanged. The dirty
-data reached memory through the snoop. An Evict gets EvictAck, and if a
-SnpShared left the core listed exactly as a sharer, its pointer is removed. WbData is
-written to memory only when the filter holds the writer as exclusive owner
-by pointer, and never because a coarse vector bit covers the writer.
+WbGrant, its WbData is dropped and the filter is left unchanged, also when
+a SnpShared left the core listed as a sharer. The dirty data reached memory
+through the snoop. An Evict gets EvictAck, and if the core is listed exactly
+as a sharer, its pointer is removed, so only an Evict removes a pointer.
+WbData is written to memory only when the filter holds the writer as
+exclusive owner by pointer, and never because a coarse vector bit covers
+the writer.
 
 Data arrival order
 ------------------
@@ -669,18 +674,20 @@ Configuration, MBIST and traffic
 --------------------------------
 
 The slice takes the configuration that the mesh domain holds. A write to
-any of CTRL, SLICE_ID, MEM_NODE or SCRUB copies all four into the mesh domain
-together, a few mesh cycles after the write completes. SLICE_ID and MEM_NODE
-must be set before ENABLE, and changing them while the slice is enabled is
-not defined. Clearing ENABLE stops the return of request credits. Requests
-that the mesh stop already holds credits for are still served.
+CTRL, SLICE_ID, MEM_NODE or SCRUB reaches the mesh domain a few mesh cycles
+after the write completes. Each copy carries the fields written since the
+last copy and leaves the others as they are in the mesh domain. When the
+mesh domain leaves reset, the first copy carries all four fields from the
+fab-side registers. SLICE_ID and MEM_NODE must be set before ENABLE, and
+changing them while the slice is enabled is not defined. Clearing ENABLE
+stops the return of request credits. Requests that the mesh stop already
+holds credits for are still served.
 
-A write of BIST_CTRL.start is refused (BIST_STATUS.refused) unless ENABLE is
-0 in the mesh domain and the slice is idle, meaning no tracker or
-back-invalidation entry is active and the request queue is empty. A start
-while MBIST is busy is ignored. While MBIST and the filter clear after it
-run, requests wait in the queue and no request credit is returned. Once the
-filter clear ends the slice serves requests again if ENABLE is 1.
+A write of BIST_CTRL.start is refused unless ENABLE is 0 in the mesh domain
+and the slice is idle, meaning no tracker or back-invalidation entry is
+active and the request queue is empty. While MBIST and the filter clear
+after it run, requests wait in the queue and no request credit is returned.
+Once the filter clear ends the slice serves requests again if ENABLE is 1.
 
 Resets and traffic
 ------------------
@@ -693,16 +700,19 @@ reset. The slice accepts no flit before it has returned a credit for it.
 The pass-through keeps running. AHB-Lite accesses to mesh-side registers end
 with ERROR while the mesh domain is in reset, as seen by the fabric side,
 which lags the pin by up to three fabric cycles at each edge. An access in
-that window may end either way. Fabric-side registers work throughout, and
-what is written to them is copied into the mesh domain when it leaves reset.
+that window may end either way, and an access that the mesh reset cuts ends
+with ERROR. Fabric-side registers work throughout, and every field of them
+is copied into the mesh domain when it leaves reset.
 
 A fabric reset alone returns the fabric-side registers to their reset values
 and aborts any AHB-Lite transfer. The mesh domain keeps its copy of the
-configuration and keeps running, MBIST included, so software must write the
-configuration again (the next write copies the whole register file, ENABLE
-included). A mesh-side write that was in flight when the fabric reset came
-may or may not take effect. An AHB-Lite transfer in the first cycle after
-``fab_rst_n`` rises is served normally.
+configuration and keeps running, MBIST included. A fabric reset never
+changes the mesh copy, even at the first configuration write after it,
+which copies only the field written. The fabric-side registers then differ
+from the mesh copy until each field is written again, and a later mesh
+reset would take their reset values. A mesh-side write that was in flight
+when the fabric reset came may or may not take effect. An AHB-Lite transfer
+in the first cycle after ``fab_rst_n`` rises is served normally.
 
 Both resets must be held for at least 64 ns, alone or together and in any
 order.
@@ -713,8 +723,10 @@ AHB-Lite registers
 Registers are 32 bits at word-aligned offsets of ``ahb_haddr[11:0]``. Only
 word accesses (``hsize`` = 2) are defined. Fabric-side registers answer
 with no wait state. A mesh-side access goes through a request and
-acknowledge handshake into the mesh domain and completes after at most 10
-wait states. Unmapped offsets read 0 and ignore writes with an OKAY
+acknowledge handshake into the mesh domain and completes after 4 wait
+states, or 5 for the second of two back-to-back mesh-side accesses, with
+both clocks at their nominal periods. Unmapped offsets read 0 and ignore
+writes with an OKAY
 response, as do writes to read-only registers. "Write clears" means that any
 write clears the register. An event in the same mesh cycle as the clear is
 kept.
@@ -770,7 +782,7 @@ kept.
      - mesh
      - RO, write clears
      - 0
-     - [15:0] corrected single errors, saturating at 0xFFFF
+     - [15:0] corrected quads of macro words, saturating at 0xFFFF
    * - 0x028
      - ECC_FATAL
      - mesh
@@ -813,18 +825,29 @@ kept.
      - mesh
      - RO
      - 0
-     - mesh cycles of the last run, from the accepted start to done
+     - mesh cycles of the last run
 
 Mesh-side reset values apply after a mesh reset and are not changed by a
 fabric reset. STATUS reads 0x2 while the filter is being cleared and 0x3
 once it is ready. An access to a mesh-side register while the mesh domain is
 in reset gets the two-cycle ERROR response, and a write then has no effect.
 
-BIST_STATUS.done and the fail registers are cleared by an accepted start and
-set at the end of the run. BIST_STATUS.refused is set by a refused start and
-cleared by the next accepted one. A correctable ECC error is counted once
-for each way corrected, and an uncorrectable sharer error is counted there
-too, since it is repaired by widening the record to a full coarse vector.
+A start clears BIST_STATUS.done and refused. An accepted start also clears
+the fail bits and BIST_CYCLES, and a refused start sets refused. A start
+while MBIST is busy is ignored. BIST_CYCLES counts the busy cycles of a run
+and reads 5,123 after a complete one (its parts are derived in the
+specification). Done is set 5,124 mesh cycles after the start is accepted.
+
+ECC_CORR counts corrected macro words, by quad. A set correction, after a
+cancelled lookup or in a scrub, rewrites the set one quad (a tag word and
+the sharer word of the same four ways) at a time. It adds one count for
+each quad in which it corrects a single error in the tag word or any error
+in the sharer word, whatever the number of ways in error in that quad. An
+uncorrectable sharer way is counted, since it is repaired as a full coarse
+vector. An uncorrectable tag way is not counted there but logged in
+ECC_FATAL at every set correction that meets it, and the register keeps
+the first. A stuck bit is therefore counted again at every lookup of its
+set that it cancels.
 
 MBIST macro index
 =================

@@ -27,10 +27,10 @@ lookup arbiter launches the lookup into bank A[13:12]. In R2 the address
 crosses to the bank, all eight of its macros sample it, and MemRd is loaded
 into the snoop output register. MemRd is on the pins in cycle 3. In R3 the
 bank compares 16 tags, finds core 5 as owner, and registers the hit way's
-tag and sharer words. In R4 the words are checked, the next state (shared,
-cores 5 and R) is formed and encoded, and the result is launched west. In R5
-the macros write the new state and the west side registers the result. In
-R6 the tracker builds SnpShared to core 5, which is on the pins in cycle 7.
+tag and sharer words. In R4 the next state (shared, cores 5 and R) is
+formed and encoded, and the result is launched west. In R5 the macros write
+the new state and the west side registers the result. In R6 the tracker
+builds SnpShared to core 5, which is on the pins in cycle 7.
 
 SnpResp, SnpData and MemData come back in any order. SnpData is written into
 the entry's line-buffer row with its byte mask, and the entry remembers which
@@ -86,8 +86,8 @@ R2     to bank      address crosses to the bank and all 8 macros sample it,
 R3     bank         raw compare of 16 tags, syndrome flags of all 32 ways,
                     victim choice from the raw states, hit or victim words
                     selected and registered
-R4     bank         ECC check of the selected ways, next state, merged words
-                    encoded into the same register, result launched west
+R4     bank         next state, merged words encoded into the same
+                    register, result (or the ECC cancel) launched west
 R5     bank, west   tag and sharer macros write the new words, west side
                     registers the result
 R6     west         first snoop built and loaded into the snoop output
@@ -111,15 +111,12 @@ them. A bank at full rate takes lookups in every second cycle (10, 12, 14),
 whose reads fall on odd offsets and writes on even ones. Four banks together
 give the filter one lookup a cycle.
 
-The arbiter keeps the last three launch cycles of each bank and applies the
+The arbiter keeps the last four launch cycles of each bank and applies the
 rule itself. It also uses the bank's registered ``ready``, which is low
-during the filter clear and while a scrub or a corrected replay is in the
-bank. The arbiter launches a scrub or a corrected replay only into a bank
-with nothing in R2 to R5, and launches nothing else into that bank until the
-bank's ``ready`` is back. A bank therefore never refuses a launched lookup.
-The bank still answers ``LK_REPLAY`` to a lookup that arrives while it is not
-ready, and an assertion checks that this never happens to a read that has
-sent MemRd.
+during the filter clear, a set correction and the slow path of a corrected
+replay (see ECC below). Corrected replays and scrubs are launched only into
+a bank with nothing in R2 to R5, and they hold the bank until their result
+returns.
 
 Same set and same line
 ----------------------
@@ -136,7 +133,10 @@ returns the line match, the tail of the line's chain, and the 16-bit mask of
 ways held in the set. An entry allocated in one cycle takes part in the CAM
 of the next. A request that matches an entry on its line is allocated, joins
 the end of the chain and launches no lookup. When the entry ahead of it
-frees, it is woken and goes through the arbiter again.
+frees, it is woken and goes through the arbiter again. This holds for an
+active BI entry as well: a request for a victim line waits until the BI
+entry frees, and its MemRd goes with the lookup that follows, after the
+victim's MemWr was acknowledged.
 
 Memory reads
 ------------
@@ -152,9 +152,9 @@ nothing else can change the line in memory before the replay finishes:
 * chained requests on the line wait behind the entry,
 * all ways held and no free BI entry happen only on a miss, and a line that
   is not in the filter cannot be chosen as a victim,
-* after an ECC cancel the only lookup launched into that bank is the
-  cancelled entry's corrected replay (see ECC below), so no other fill can
-  pick the line as victim while the entry does not yet know its way.
+* after an ECC cancel the only lookups launched into that bank are
+  corrected replays (see ECC below), so no other fill can pick the line as
+  victim while the entry does not yet know its way.
 
 This closes the case in which an older lookup evicts a line whose read had
 already sent MemRd. That read would be replayed for the busy set and would
@@ -214,38 +214,54 @@ a syndrome equal to a column is a single error in that bit, and any other
 nonzero syndrome is a double error. ``secded_encode`` and
 ``secded_syndrome`` in ``ha_pkg`` implement this.
 
-The R3 compare uses raw tags and has no ECC decode in its path. R3 also
-flags a nonzero syndrome in any of the 32 ways of the set, and such a flag
-cancels the lookup. The entry is then replayed once with the corrected flag
-set. The corrected replay reads the set, corrects every way, compares the
-corrected tags, writes the whole set back with the merged result and is never
-cancelled. It takes the bank for a few more cycles than a normal lookup,
-and the bank's ``ready`` is low meanwhile. After an ECC cancel the arbiter
-launches nothing else into that bank until every pending corrected replay in
-it has been launched. A stuck bit therefore costs one extra pass per lookup
-of that set, and the tracker never fills with replays.
+The R3 compare uses raw tags and has no ECC decode in its path, and R4
+corrects nothing either. R3 flags a nonzero syndrome in any of the 32 ways
+of the set, and any such flag cancels a lookup launched with the corrected
+flag at 0. A scrub is the exception and returns ``LK_DONE``. This keeps the
+syndrome trees of the 32 ways off the R3 compare and select.
 
-Corrected single errors are counted in ECC_CORR, one per way. A double error
-in a sharer way is read as a full coarse vector (all 64 cores snooped where
-a snoop is due) and rewritten with good check bits. A double error in a tag
-way is logged in ECC_FATAL with bank, set and way (the first one only), and
-the way is rewritten as invalid with good check bits. The line that it
-tracked is no longer tracked, which is why the error is fatal for the system.
+A cancel starts a set correction in the bank. The bank reads the set again
+and writes its four quads back corrected, one a cycle over 4 cycles, with
+``ready`` low for 5 cycles. For a lookup cancelled with its R1 in cycle t,
+the next R1 into that bank is no earlier than t+8, except for a lookup
+already launched in t+2. The cancelled entry is
+then replayed with the corrected flag set. The corrected replay takes a slow
+path that scans the four quads of corrected words one a cycle, and its
+result comes 4 cycles after a normal lookup's R5, with ``ready`` low
+meanwhile. It is never cancelled. A lookup that reaches the bank during its
+set correction, such as that one in t+2, comes back as ``LK_REPLAY`` and is
+also relaunched as a corrected replay. After an ECC
+cancel the arbiter launches nothing else into that bank while corrected
+replays for it are pending. A stuck bit therefore costs one extra pass per
+lookup of that set, and the tracker never fills with replays.
+
+A double error in a sharer way is rewritten as the full coarse vector (all
+64 cores snooped where a snoop is due) with good check bits. A tag word with
+a double error is left in the macro as it is and logged in ECC_FATAL with
+bank, set and way. From then on that way is treated as not matching and is
+never chosen as a victim, and every lookup of the set is cancelled and
+replayed on the slow path. The line that it tracked is no longer tracked, which is why the error
+is fatal for the system. Corrections are counted in ECC_CORR as the
+interface document defines it.
 
 Victim choice
 -------------
 
-A read that misses needs a way. Held ways (those whose line has an active
-tracker or BI entry, from the CAM by set) are never chosen. Among the others,
-the lowest-numbered invalid way is taken if there is one. Otherwise the
-bank's 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, shifted every cycle
-outside the corrected path, reset to the bank number plus one) gives a start
-way, and the first way not held at
-or after it, counting modulo 16, is taken. The held mask and the start way
-are known at launch, so only the invalid flags come from the macros in R3.
-If all 16 ways are held, or a valid victim is needed and no BI entry was
-reserved at launch, the lookup is cancelled and replayed. R1 reserves a free
-BI entry for every launched read and releases it if the result needs none.
+A read that misses needs a way. A way is eligible unless it is held (its
+line has an active tracker or BI entry, from the CAM by set) or its tag word
+has a double error. The lowest eligible invalid way is taken if there is
+one. Otherwise the bank's 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1,
+shifted every cycle outside the slow path, reset to the bank number plus
+one) gives a start way in its low 4 bits, and the first eligible valid way
+at or above it is taken, wrapping round past way 15. The held mask and the
+start way are known at launch, so only the invalid flags come from the
+macros in R3. A fill with no eligible way, or one that needs a valid victim
+while its launch reserved no BI entry, is replayed.
+
+R1 reserves a free BI entry for every read that it launches (``victim_ok``
+in the launch) and releases it in R5 if the result needs no victim. A
+reservation made only in R5 could be taken twice, because two lookups of
+one bank can be in R3 and R5 at once.
 
 A valid victim is written over in R5 by the new line. Its address is rebuilt
 from its tag, the set, the bank and ``SLICE_ID ^ H(A[43:12])``, and its BI
@@ -254,8 +270,11 @@ the BI entry first reserves a data-out credit and sends its SnpInv only once
 it holds one. Dirty victim data then goes from the data-in register to the
 data-out register in the next cycle as MemWr, taking priority over the line
 buffer for the data-out register. A line-buffer read that loses to it is
-simply repeated, since the row is still there. The BI entry frees at
-MemWrAck, or at its last SnpResp when no data was announced.
+simply repeated, since the row is still there. The BI entry frees only
+when every SnpResp it expects is in and, if a SnpResp announced data, the
+MemWrAck of its MemWr is in. Freeing at MemWrAck alone is wrong, because a
+dirty victim's SnpData, MemWr and MemWrAck can all come before its SnpResp,
+which would then land on a freed or reused BI entry.
 
 Scrub and filter clear
 ----------------------
@@ -264,8 +283,8 @@ With SCRUB set to N (not 0), the arbiter issues a scrub lookup every N mesh
 cycles, counting from the previous scrub's launch. Scrubs walk all 1,024 sets
 with one counter whose two low bits are the bank and whose high bits are the
 set, so one pass takes 1,024 x N cycles. A scrub has the lowest priority,
-obeys the port and set rules, reads the set, corrects and writes back any
-single error, logs what it found, and returns ``LK_DONE``.
+obeys the port and set rules, and reads the set. If it finds an error it
+runs the set correction above, and it returns ``LK_DONE`` either way.
 
 After a mesh reset and after every MBIST run each bank writes zeros to its
 256 sets, one a cycle, with ``ready`` low. STATUS.filter ready rises when all
@@ -295,8 +314,15 @@ condition as CompData, because it writes the merged whole line.
 
 Requests wait only for a free tracker entry, a free BI entry or the line
 ahead of them. The arbiter serves, in order of priority, corrected replays,
-wake-ups and replays (oldest first), the head of the request queue, and
-scrubs. The request queue is bypassed when it is empty.
+wake-ups and replays, the head of the request queue, and scrubs. Wake-ups
+and replays are picked round-robin over the entries. Their order between
+different lines is free and not visible at the ports, and on one line the
+chain order holds. The request queue is bypassed when it is empty.
+
+Line-buffer writes pass through one register stage, so that the macro
+inputs come straight from flops. The tracker forms the byte mask before that
+stage. The flop count after trial synthesis leaves room for the stage, so
+it is kept.
 
 Protocol decisions
 ==================
@@ -321,9 +347,11 @@ gives their effect at the ports.
    MemWrAck.
 #. WbData is written to memory only if the lookup found the line exclusive
    with the writer as owner. Otherwise the slice sends WbGrant, waits for
-   WbData and drops it. Evict by the exclusive owner invalidates the way,
-   Evict by an exactly listed sharer removes its pointer (the last one
-   leaves the way invalid), and any other Evict changes nothing.
+   WbData and drops it, and the filter is left unchanged, also when the
+   writer is listed as a sharer. Only Evict removes a pointer. Evict by the
+   exclusive owner invalidates the way, Evict by an exactly listed sharer
+   removes its pointer (the last one leaves the way invalid), and any other
+   Evict changes nothing.
 #. The filter is written in R5 to the state that the transaction will
    leave. RdShared on an exclusive line leaves shared with the old owner and
    the requester, and a fifth sharer turns the pointers into the coarse
@@ -333,8 +361,8 @@ gives their effect at the ports.
 #. A BI entry snoops every sharer of its victim with SnpInv. For an
    exclusive victim it first reserves a data-out credit. Dirty victim data
    goes from the data-in register to the data-out register in the next
-   cycle as MemWr. The BI entry frees at MemWrAck, or at the last SnpResp
-   when no data was announced.
+   cycle as MemWr. The BI entry frees when every SnpResp it expects is in
+   and, if data was announced, the MemWrAck of its MemWr is in.
 #. MBIST start is refused unless ENABLE is 0 and the slice is idle. While
    MBIST and the filter clear after it run, requests wait in the queue. The
    filter clear after MBIST is automatic.
@@ -345,14 +373,17 @@ Beyond these, we had to settle a few details that the RTL and the reference
 model must follow: the ECC cancel rule and the arbiter's bank exclusion
 above, the BI reservation at launch, the victim rule with its LFSR, the
 PROTO_ERR codes, the full byte mask on SnpData to a BI entry, the copy of
-the whole configuration on any configuration write, and the bound of 10 wait
-states on mesh-side AHB-Lite accesses.
+the configuration fields written since the last copy, and the wait states of
+mesh-side AHB-Lite accesses.
 
-Two Murphi models check these rules before the tracker and filter RTL is
-written (``make model``). One covers the messages, with memory as an agent
-on unordered channels and more lines than ways in one set. The other covers
-the lookup pipeline cycle by cycle with its tables, stalls and replays. Their
-results and what they leave out are kept with the models.
+Two Murphi models check these rules (``make model``). One covers the
+messages, with memory as an agent on unordered channels and more lines than
+ways in one set. The other covers the lookup pipeline cycle by cycle with
+its tables, stalls and replays. The BI release rule of decision 8, the BI
+reservation at launch, the wait of a request behind a BI entry and the
+WriteBack that leaves a sharer listed came out of them, and are stated above
+where they apply. Their results, and what they leave out (the ECC path among
+it), are in the document Protocol models.
 
 Clocks, modes and resets
 ========================
@@ -369,14 +400,16 @@ shift      both ports     5.0 ns    150 / 8 ps      scan shift only
 =========  =============  ========  ==============  ========================
 
 ``mesh_clk`` and ``fab_clk`` are asynchronous. Nothing crosses between them
-but four things, each through ``ha_sync`` two-flop synchronizers:
+but three things, each through ``ha_sync`` two-flop synchronizers:
 
 * the configuration copy from fab to mesh (request and acknowledge levels,
-  the data held stable while the request is up),
+  the data and the mask of written fields held stable while the request is
+  up),
 * the register access from fab to mesh (request and acknowledge levels, the
   address, write data and read data held stable),
-* the mesh-domain reset state, seen by the fab side,
-* the configuration copy request that the mesh side raises after its reset.
+* the mesh-domain reset state, seen by the fab side, which ends mesh-side
+  accesses with ERROR and sends every configuration field again once the
+  mesh domain leaves reset.
 
 Every handshake is four-phase, so a reset of either side leaves it in a state
 that the other side completes by itself. The held data is constrained with a
@@ -432,15 +465,17 @@ testbench hold both resets with one figure.
 A mesh reset is the mesh-wide reset, so the mesh stop and the cores' caches
 are reset with the slice. The mesh domain returns to its reset state, MBIST
 is stopped, the error logs and BIST results are cleared, the filter clear
-runs, and the slice owes its credits again. The mesh side asks the fab side
-for a new copy of the configuration as soon as it leaves reset, and until the
-copy arrives ENABLE is 0 there. AHB-Lite accesses to mesh-side registers end
-with ERROR while the fab side sees the mesh domain in reset.
+runs, and the slice owes its credits again. The fab side sends every
+configuration field again once it sees the mesh domain out of reset, and
+until that copy arrives the mesh copy holds its reset values (ENABLE 0).
+AHB-Lite accesses to mesh-side registers end with ERROR while the fab side
+sees the mesh domain in reset, and so does an access that the reset cuts.
 
 A fab reset alone returns the register file to its reset values and aborts
 any AHB-Lite transfer. The mesh domain keeps its copy of the configuration
-and keeps running, including any MBIST run. The next configuration write
-copies the whole register file again.
+and keeps running, including any MBIST run. Because a copy carries only the
+fields written since the last one, a fab reset alone never changes the mesh
+copy, even at the first write after it.
 
 The pass-through has no reset and keeps running through both. No port takes a
 transfer while the logic behind it is in reset. The ``ms_*`` inputs are
@@ -475,31 +510,36 @@ the band between them.
 Die
 ---
 
-The die follows from 62% starting utilization at 1.25:1.
+The floorplan script sizes the core from the netlist of each run: the
+macros as drawn plus the cells, with every plain flop counted at the size of
+the scan flop that replaces it, at 62% utilization and 1.25:1. The die adds
+1.08 um on each side. The runs table has each run's figures. The first
+floorplan, of the 64-entry netlist, gave a die of 361.584 x 289.710 um (core
+359.424 x 287.550 um).
 
-=====================================  =================
-item                                   value
-=====================================  =================
-32 macros 256x128, 16.72 x 84 um       44,943 um2
-8 macros 64x64, 8.36 x 28 um           1,873 um2
-standard cells after scan replacement  11,000 um2 (estimate)
-total                                  57,816 um2
-core area at 62%                       93,252 um2
-height, sqrt(93,252 / 1.25)            273.1 um
-width, 1.25 x height                   341.4 um
-band, 273.1 - 2 x 84                   105.1 um
-=====================================  =================
+At 21 entries trial synthesis gives 56,876 um2 of cells and macros, which
+leads to the estimate below. Scan flops add a little to it.
 
-The cell area is an estimate for about 82,000 cells at 64 tracker entries
-and is fixed by trial synthesis, which also fixes TRACKER_ENTRIES and so the
-die. A row of 16 macros in eight facing pairs with 8 um channels is
-16 x 16.72 + 8 x 8 = 331.5 um wide. That leaves a column of about 10 um at
+======================================  ===================
+item                                    value
+======================================  ===================
+32 macros 256x128, 16.72 x 84 um        44,943 um2
+8 macros 64x64, 8.36 x 28 um            1,873 um2
+standard cells before scan replacement  10,060 um2
+total                                   56,876 um2
+core area at 62%                        91,735 um2
+height, sqrt(91,735 / 1.25)             270.9 um (estimate)
+width, 1.25 x height                    338.6 um (estimate)
+band, 270.9 - 2 x 84                    102.9 um (estimate)
+======================================  ===================
+
+A row of 16 macros in eight facing pairs with 8 um channels is
+16 x 16.72 + 8 x 8 = 331.5 um wide. That leaves a column of about 7 um at
 the west end of each row for the port registers of the pins beside it. The
-row sets a floor on the width of about 340 um (the row and a column of at
-least 8 um). At that width and 1.25:1 the core is 92,500 um2, so 62%
-utilization needs at least about 10,500 um2 of cells. If trial synthesis
-gives much less, the channels go down to 6 um (row 315.5 um) before the
-utilization starts below 62%.
+row and a column of 8 um would need about 340 um, so at 21 entries the
+macro script narrows the channels slightly below 8 um. It allows them down
+to 6 um (row 315.5 um) before the utilization would have to start below
+62%.
 
 Macros
 ------
@@ -523,22 +563,22 @@ Pins
 =====  ================================  =====  =========  ===================
 edge   ports                             pins   edge (um)  layers and pitch
 =====  ================================  =====  =========  ===================
-west   ``ms_*`` (1,484),                 1,486  273.1      M4 in the band,
+west   ``ms_*`` (1,484),                 1,486  270.9      M4 in the band,
        ``mesh_clk``, ``mesh_rst_n``                        M6 beside the rows
-north  ``vl_sb_in``, ``vl_nb_out``       1,152  341.4      M5 and M7, 0.576 um
-south  ``vl_sb_out``, ``vl_nb_in``       1,152  341.4      M5 and M7, 0.576 um
-east   ``ahb_*`` (93), ``fab_clk``,      144    273.1      M4 in the band
+north  ``vl_sb_in``, ``vl_nb_out``       1,152  338.6      M5 and M7, 0.576 um
+south  ``vl_sb_out``, ``vl_nb_in``       1,152  338.6      M5 and M7, 0.576 um
+east   ``ahb_*`` (93), ``fab_clk``,      144    270.9      M4 in the band
        ``fab_rst_n``, ``scan_*`` (49)
 =====  ================================  =====  =========  ===================
 
-The west count is the sum of the six channels: request 98, snoop 82,
-response in 50, response out 50, data in 602 and data out 602. Over 273.1 um
-that is a mean pitch of 184 nm. At three tracks per pin the band gives
-105.1 / 0.144 = 730 pins on M4 and the two rows give 168 / 0.192 = 875 pins
-on M6, 1,605 together, which leaves 8% spare. The data-in pins go beside the
-north row and the upper band, the data-out pins beside the south row and the
-lower band, and the request, snoop and response pins in the middle of the
-band next to the tracker.
+Edge lengths are the 21-entry estimate above. The west count is the sum of
+the six channels: request 98, snoop 82, response in 50, response out 50,
+data in 602 and data out 602. Over 270.9 um that is a mean pitch of 182 nm.
+At three tracks per pin the band gives 102.9 / 0.144 = 714 pins on M4 and
+the two rows give 168 / 0.192 = 875 pins on M6, 1,589 together, which leaves
+6% spare. The data-in pins go beside the north row and the upper band, the
+data-out pins beside the south row and the lower band, and the request,
+snoop and response pins in the middle of the band next to the tracker.
 
 On the north and south edges bit i of each link is at x0 + 0.576 i um, the
 southbound link on M5 and the northbound link on M7 at the same x. 0.576 um
@@ -553,11 +593,12 @@ Pass-through strip
 
 The 1,152 pass-through flops need 1,152 x 1.35 um = 1,555 um of row (SDFHx1).
 They sit in a strip of 8 rows (2.16 um) at mid-height, each under its bit's
-x. The strip holds 8 x 341.4 = 2,731 um of row, so it is 57% full. Its edge is
-273.1 / 2 - 1.08 = 135.5 um from either die edge, within the 140 um of wire
-allowed on each side. Each ``vl_*`` path has 500 ps outside the block, so
-909 - 25 - 500 = 384 ps remain for the flop and about 135 um of M5 or M7
-wire on each side, with a buffer where placement needs one.
+x. The strip holds 8 x 338.6 = 2,709 um of row, so it is 57% full. Its edge is
+270.9 / 2 = 135.5 um from either die edge, since half the strip's height and
+the core margin are both 1.08 um, within the 140 um of wire allowed on each
+side. Each ``vl_*`` path has 500 ps outside the block, so 909 - 25 - 500 =
+384 ps remain for the flop and about 135 um of M5 or M7 wire on each side,
+with a buffer where placement needs one.
 
 Power
 -----
@@ -622,8 +663,9 @@ R1 starts at the request port register or the queue and ends at the launch
 register and the new entry. 909 - 25 - 95 (clock to output) - 20 (setup)
 leaves 769 ps, or 732 ps under OCV. The design review estimated the CAM
 stage, 38-bit compares over up to 80 entries and the reduction to match,
-chain tail and held ways, at about 570 ps. That leaves about 160 ps for the
-arbiter and the launch mux. The CAM is wire-bound, so the tracker's address
+chain tail and held ways, at about 570 ps. That left about 160 ps for the
+arbiter and the launch mux, and with 37 entries (21 tracker and 16 BI) the
+compare is shorter still. The CAM is wire-bound, so the tracker's address
 registers are placed around the compare at the west end of the band.
 
 Ports
@@ -638,29 +680,13 @@ Flops and scan chains
 
 There are 24 chains of at most 700 flops, which allows 16,800 scan flops.
 Our budget is 16,000 (667 a chain) to keep the chains balanced with room to
-spare. The count below is the architecture's estimate at 64 entries, and
-trial synthesis counts it.
-
-=================================================  =======
-group                                              flops
-=================================================  =======
-tracker (4,096 of them byte masks)                 9,700
-``ms_*`` port registers                            1,484
-pass-through                                       1,152
-four filter banks                                  1,500
-BI table                                           800
-line-buffer write stage                            590
-AHB-Lite side, MBIST and control                   800
-total (estimate)                                   16,026
-=================================================  =======
-
-That is 0.2% over the budget and 4.6% under the chain limit. If the count
-comes out over 16,800, the line-buffer write stage goes first (its mask can
-be formed in the port register's cycle), then the request queue, and the
-entry count comes down only if the cell count also allows it. The reset
-synchronizer flops stay off the chains, and no chain ends on a
-synchronizer's first stage. A lockup latch is placed wherever a chain passes
-from one clock tree to the other.
+spare. The architecture estimated about 16,000 flops at 64 entries, and
+trial synthesis counted 18,275 there, most of the excess in the tracker's
+per-entry state. At 21 entries it counts 11,458 registers, 72% of the budget
+and about 477 a chain, so the line-buffer write stage and the request queue
+stay. The reset synchronizer flops stay off the chains, and no chain ends
+on a synchronizer's first stage. A lockup latch is placed wherever a chain
+passes from one clock tree to the other.
 
 MBIST
 -----
@@ -669,12 +695,13 @@ March C- has 10 operations per address, in six elements (w0, then up r0 w1,
 up r1 w0, down r0 w1, down r1 w0, and r0).
 On the 256-word macros that is 10 x 256 x 2 backgrounds = 5,120 cycles, and
 the 64-word register files finish within the same time. The backgrounds are
-all zeros and a checkerboard (0x5555... at even addresses and 0xAAAA... at
-odd ones). All 40 macros run at once. Start and stop add a cycle to set the
-select registers, two cycles to drain the read compare and a cycle to
-release the selects, so BIST_CYCLES is at most about 5,140. The filter clear
-of 256 cycles that follows is not counted there, and even with it the run
-stays under 5,400 cycles, within the limit of 6,000.
+all zeros and a checkerboard (0xAAAA... at even addresses and 0x5555... at
+odd ones). All 40 macros run at once. The run adds an entry cycle that sets
+the select registers, a cycle for the last read's compare and an exit cycle
+that releases the selects, which gives the BIST_CYCLES figure of the
+interface document. The filter clear of 256 cycles that follows is not
+counted there, and even with it the run stays under 5,400 cycles, within the
+limit of 6,000.
 
 Latency and throughput
 ----------------------
@@ -701,35 +728,41 @@ cycle  event
 
 With the cycle in which the freed entry is taken again, a read holds its
 entry for about 142 cycles, plus about 3 cycles of waiting for a bank. At
-64 entries that gives 64 / 145 = 0.44 requests a cycle against the required
-64 / 150 = 0.43, a margin of 3%. Snoops and dirty data do not lengthen the
+21 entries that gives 21 / 145 = 0.145 requests a cycle against the required
+21 / 150 = 0.140, a margin of 3%. Snoops and dirty data do not lengthen the
 life, since SnpResp comes back in 4 cycles and MemWrAck 32 cycles after a
 MemWr that leaves near cycle 14, both long before MemData.
 
-The channels themselves are close to full at this rate. From the workload
-mix (a quarter of the reads hit, every miss evicts a valid victim with about
-one sharer, and about 15% of the reads cause a MemWr) we estimate per
-request about 2 snoop-channel flits and 2.1 response-in flits, which is 0.85
-and 0.91 flits a cycle. The slice returns a response-in credit 2 cycles after
-the flit, so with 4 credits the mesh stop keeps up as long as its own side of
-the loop takes at most 2 cycles. The same holds for the snoop channel, where
-the mesh stop must return credits within 2 cycles of a flit. The BI table is
-about half busy, with a clean victim's entry living about 12 cycles and a
-dirty one about 46. These figures are estimates, and the sustained run
-measures the throughput and the BI occupancy.
+From the workload mix (a quarter of the reads hit, every miss evicts a valid
+victim with about one sharer, and about 15% of the reads cause a MemWr) we
+estimate per request about 2 snoop-channel flits and 2.1 response-in flits,
+which is 0.28 and 0.29 flits a cycle at the required rate. The slice returns
+a response-in credit 2 cycles after the flit, so with 4 credits the channel
+keeps up on average as long as the whole credit loop takes at most about 13
+cycles, which leaves the mesh stop about 11. The same holds for the snoop
+channel. A clean victim's BI entry lives about 12 cycles and a dirty one
+about 46, so the workload keeps about 3 of the 16 busy. These figures are
+estimates, and the sustained run measures the throughput and the BI
+occupancy.
 
-Estimates fixed by trial synthesis
-==================================
+Size from trial synthesis
+=========================
+
+The tracker entry count sets the size of the slice. Trial synthesis at 20
+to 32 entries gave about 930 cells and 160 registers an entry on a base of
+about 62,600 cells, and 21 entries come nearest the planned 82,000 cells
+with 82,200 cells and 11,458 registers (the runs table and its record 001).
+TRACKER_ENTRIES is therefore 21. Tracker home IDs are 0 to 20, the line
+buffer uses rows 0 to 20 of its 64, and the throughput and flop figures
+above are worked out for that count.
 
 ===============================  ===========================================
-figure                           fixed by
+figure                           status
 ===============================  ===========================================
-cell count and area              first synthesis (about 82,000 cells and
-                                 11,000 um2 estimated)
-TRACKER_ENTRIES                  set within 16 to 64 to come nearest
-                                 82,000 cells
-die and band                     cell area at 62% and 1.25:1
-scan flop count                  first synthesis (16,026 estimated)
+cell count, area, registers      measured by synthesis at 21 entries
+die and band                     from each run's netlist, 21-entry figures
+                                 above are estimates
 R3 and CAM stage delay           placed timing at SS, on typical-only SRAM
-                                 views with the 10% derate
+                                 views with the 10% derate (estimate)
+throughput and BI occupancy      estimates until the sustained run
 ===============================  ===========================================
