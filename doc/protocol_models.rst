@@ -186,9 +186,10 @@ The specification must state these rules, which the models needed:
 * A BI entry frees when every SnpResp it expects is in and, if data was announced, its MemWrAck
   is in. Freeing at MemWrAck alone lets the SnpResp, which may arrive after the MemWrAck, land
   on a freed or reused BI entry.
-* The BI entry is reserved in R3 when a lookup chooses a valid victim, and allocated in R5. Two
-  lookups of one bank can be in R3 and R5 at once, so a table checked only in R5 can be taken
-  twice.
+* The BI entry must be reserved before R5. Two lookups of one bank can be in R3 and R5 at once,
+  so a table checked only in R5 can be taken twice. The model reserves it in R3 when a valid
+  victim is chosen. The RTL reserves one earlier still, when R1 launches a read, and releases it
+  in R5 if no victim was needed, which is stricter and passes the same check.
 * A request whose line matches an active BI entry waits until the BI entry frees, and is then
   looked up. Its MemRd leaves with that lookup, after the victim's MemWr was acknowledged.
 * A read that was replayed in R3 (all ways held, or no BI entry) keeps its MemRd and MemData.
