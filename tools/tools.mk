@@ -13,3 +13,15 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
 # Sign-off
 SIGNOFF = signoff
+
+# Four-state simulation of the project's own checks: Poppy, given -f LIST --top TOP and plusargs
+export SIMULATOR = poppy sim
+
+# Equivalence of the last layout netlist with the RTL: eqcheck, by the hook in this folder
+EQUIVALENCE = tools/equivalence.sh
+
+# GDS merge: KLayout's Python module
+GDS_MERGE = $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
+# Four-state simulation for the project's own checks (reset X check, scan shift): compile and run in one call
+export SIMULATOR = poppy sim
