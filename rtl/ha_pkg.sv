@@ -179,20 +179,12 @@ package ha_pkg;
   } ha_ecc_event_t;
 
   // Hsiao (32,25) column of data bit i: the i-th weight-3 7-bit vector in increasing order
+  localparam logic [6:0] SECDED_COLUMNS [25] = '{
+    7'h07, 7'h0b, 7'h0d, 7'h0e, 7'h13, 7'h15, 7'h16, 7'h19, 7'h1a, 7'h1c, 7'h23, 7'h25, 7'h26, 7'h29, 7'h2a, 7'h2c, 7'h31, 7'h32, 7'h34, 7'h38, 7'h43, 7'h45, 7'h46, 7'h49, 7'h4a
+  };
+
   function automatic logic [6:0] secded_column(input int index);
-    int count;
-    logic [6:0] value;
-    count = 0;
-    value = '0;
-    for (int v = 0; v < 128; v++) begin
-      if ($countones(7'(v)) == 3) begin
-        if (count == index) begin
-          value = 7'(v);
-        end
-        count++;
-      end
-    end
-    return value;
+    return SECDED_COLUMNS[index];
   endfunction
 
   function automatic logic [6:0] secded_encode(input logic [24:0] data);
