@@ -1,0 +1,1815 @@
+// Self-checking top-level testbench of bucheon_ha
+module ha_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import ha_pkg::*;
+  import ha_tb_pkg::*;
+  import ha_macro_hooks_pkg::*;
+  import ha_tb_model_pkg::*;
+
+  // Outcomes of an AHB-Lite transfer, as ha_tb_ahb_master returns them
+  localparam int AHB_OKAY = 0;
+  localparam int AHB_ERROR = 1;
+  localparam int AHB_ABORTED = 2;
+  localparam int AHB_TIMEOUT = 3;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_SLICE_ID = 12'h008;
+  localparam logic [11:0] REG_MEM_NODE = 12'h00C;
+  localparam logic [11:0] REG_SCRUB = 12'h010;
+  localparam logic [11:0] REG_STATUS = 12'h020;
+  localparam logic [11:0] REG_ECC_CORR = 12'h024;
+  localparam logic [11:0] REG_ECC_FATAL = 12'h028;
+  localparam logic [11:0] REG_PROTO_ERR = 12'h02C;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h040;
+  localparam logic [11:0] REG_BIST_STATUS = 12'h044;
+  localparam logic [11:0] REG_BIST_FAIL_LO = 12'h048;
+  localparam logic [11:0] REG_BIST_FAIL_HI = 12'h04C;
+  localparam logic [11:0] REG_BIST_CYCLES = 12'h050;
+
+  localparam int CH_SNP = 0;
+  localparam int CH_RSP = 1;
+  localparam int CH_DAT = 2;
+
+  // Clocks and resets
+  logic mesh_clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic mesh_rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+  real mesh_period_ns = 0.909;
+  real fab_period_ns = 4.0;
+
+  // Slice pins
+  logic ms_req_valid = 1'b0;
+  logic [95:0] ms_req_flit = '0;
+  logic ms_req_credit;
+  logic ms_snp_valid;
+  logic [79:0] ms_snp_flit;
+  logic ms_snp_credit = 1'b0;
+  logic ms_rsp_in_valid = 1'b0;
+  logic [47:0] ms_rsp_in_flit = '0;
+  logic ms_rsp_in_credit;
+  logic ms_rsp_out_valid;
+  logic [47:0] ms_rsp_out_flit;
+  logic ms_rsp_out_credit = 1'b0;
+  logic ms_dat_in_valid = 1'b0;
+  logic [599:0] ms_dat_in_flit = '0;
+  logic ms_dat_in_credit;
+  logic ms_dat_out_valid;
+  logic [599:0] ms_dat_out_flit;
+  logic ms_dat_out_credit = 1'b0;
+  logic [575:0] vl_sb_in = '0;
+  logic [575:0] vl_sb_out;
+  logic [575:0] vl_nb_in = '0;
+  logic [575:0] vl_nb_out;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic scan_en = 1'b0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+
+  bucheon_ha dut (
+    .mesh_clk(mesh_clk),
+    .mesh_rst_n(mesh_rst_n),
+    .fab_clk(fab_clk),
+    .fab_rst_n(fab_rst_n),
+    .ms_req_valid(ms_req_valid),
+    .ms_req_flit(ms_req_flit),
+    .ms_req_credit(ms_req_credit),
+    .ms_snp_valid(ms_snp_valid),
+    .ms_snp_flit(ms_snp_flit),
+    .ms_snp_credit(ms_snp_credit),
+    .ms_rsp_in_valid(ms_rsp_in_valid),
+    .ms_rsp_in_flit(ms_rsp_in_flit),
+    .ms_rsp_in_credit(ms_rsp_in_credit),
+    .ms_rsp_out_valid(ms_rsp_out_valid),
+    .ms_rsp_out_flit(ms_rsp_out_flit),
+    .ms_rsp_out_credit(ms_rsp_out_credit),
+    .ms_dat_in_valid(ms_dat_in_valid),
+    .ms_dat_in_flit(ms_dat_in_flit),
+    .ms_dat_in_credit(ms_dat_in_credit),
+    .ms_dat_out_valid(ms_dat_out_valid),
+    .ms_dat_out_flit(ms_dat_out_flit),
+    .ms_dat_out_credit(ms_dat_out_credit),
+    .vl_sb_in(vl_sb_in),
+    .vl_sb_out(vl_sb_out),
+    .vl_nb_in(vl_nb_in),
+    .vl_nb_out(vl_nb_out),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Single slave, so HREADY is its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  ha_tb_ahb_master u_ahb (
+    .hclk(fab_clk),
+    .hresetn(fab_rst_n),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hburst(ahb_hburst),
+    .hprot(ahb_hprot),
+    .hwdata(ahb_hwdata),
+    .hrdata(ahb_hrdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  int requests_wanted = 3000;
+  longint fab_cycle = 0;
+  bit finished = 1'b0;
+
+  // Pass-through history
+  logic [575:0] sb_history[2];
+  logic [575:0] nb_history[2];
+  int passthru_cycles = 0;
+
+  // Outputs are judged once a mesh reset has acted
+  int mesh_reset_edges = 0;
+  bit outputs_armed = 1'b0;
+
+  ha_tb_model m = new();
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", mesh_period_ns)) begin
+      mesh_period_ns = 0.909;
+    end
+    forever begin
+      #(mesh_period_ns / 2.0) mesh_clk = ~mesh_clk;
+    end
+  end
+
+  initial begin
+    #(1.37);
+    forever begin
+      #(fab_period_ns / 2.0) fab_clk = ~fab_clk;
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    fab_cycle++;
+  end
+
+
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (m.errors == 0) begin
+      $display("BENCH PASS %s", test_name);
+    end else begin
+      $display("BENCH FAIL %s with %0d errors", test_name, m.errors);
+    end
+    $finish;
+  endtask
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+  // Mesh stop, cores and memory, once a cycle
+  always @(posedge mesh_clk) begin
+    int index;
+    request_t request;
+    m.cycle++;
+
+    // Pass-through, which has no reset
+    if (passthru_cycles >= 2) begin
+      if (vl_sb_out !== sb_history[1]) begin
+        m.fail("vl_sb_out differs from vl_sb_in one cycle earlier");
+      end
+      if (vl_nb_out !== nb_history[1]) begin
+        m.fail("vl_nb_out differs from vl_nb_in one cycle earlier");
+      end
+    end
+    passthru_cycles++;
+    sb_history[1] = sb_history[0];
+    nb_history[1] = nb_history[0];
+    for (int i = 0; i < 18; i++) begin
+      sb_history[0][32*i +: 32] = $urandom;
+      nb_history[0][32*i +: 32] = $urandom;
+    end
+    vl_sb_in <= sb_history[0];
+    vl_nb_in <= nb_history[0];
+
+    // No output moves while the mesh domain is in reset
+    if (!mesh_rst_n) begin
+      mesh_reset_edges++;
+      if (mesh_reset_edges >= 2) begin
+        outputs_armed = 1'b1;
+        if (ms_req_credit || ms_snp_valid || ms_rsp_in_credit || ms_rsp_out_valid || ms_dat_in_credit
+            || ms_dat_out_valid) begin
+          m.fail($sformatf("mesh-side output high %0d edges into mesh reset: req_credit %b snp_valid %b rsp_in_credit %b rsp_out_valid %b dat_in_credit %b dat_out_valid %b",
+                           mesh_reset_edges, ms_req_credit, ms_snp_valid, ms_rsp_in_credit, ms_rsp_out_valid,
+                           ms_dat_in_credit, ms_dat_out_valid));
+        end
+      end
+    end else begin
+      mesh_reset_edges = 0;
+    end
+
+    ms_req_valid <= 1'b0;
+    ms_rsp_in_valid <= 1'b0;
+    ms_dat_in_valid <= 1'b0;
+    ms_snp_credit <= 1'b0;
+    ms_rsp_out_credit <= 1'b0;
+    ms_dat_out_credit <= 1'b0;
+
+    if (!m.stop_in_reset && outputs_armed) begin
+      // Credits from the slice
+      if (ms_req_credit === 1'b1) begin
+        m.slice_credit(0, m.req_credits, "request");
+      end
+      if (ms_rsp_in_credit === 1'b1) begin
+        m.slice_credit(1, m.rsp_credits, "response-in");
+      end
+      if (ms_dat_in_credit === 1'b1) begin
+        m.slice_credit(2, m.dat_credits, "data-in");
+      end
+
+      // Flits from the slice
+      if (ms_snp_valid === 1'b1) begin
+        m.out_flit(CH_SNP, "snoop channel");
+        m.take_snoop(ms_snp_flit);
+      end
+      if (ms_rsp_out_valid === 1'b1) begin
+        m.out_flit(CH_RSP, "response-out");
+        m.take_response(ms_rsp_out_flit);
+      end
+      if (ms_dat_out_valid === 1'b1) begin
+        m.out_flit(CH_DAT, "data-out");
+        m.take_data(ms_dat_out_flit);
+      end
+      if ($isunknown({ms_req_credit, ms_snp_valid, ms_rsp_in_credit, ms_rsp_out_valid, ms_dat_in_credit,
+                      ms_dat_out_valid})) begin
+        m.fail("a mesh-side valid or credit output is unknown after reset");
+      end
+
+      // Requests
+      if (m.req_credits > 0 && !m.req_pause) begin
+        index = -1;
+        for (int i = 0; i < m.req_q.size() && index < 0; i++) begin
+          if (m.req_q[i].due <= m.cycle) begin
+            index = i;
+          end
+        end
+        if (index >= 0) begin
+          request = m.req_q[index];
+          m.req_q.delete(index);
+          m.req_credits--;
+          ms_req_valid <= 1'b1;
+          ms_req_flit <= request.flit;
+          m.request_pin_cycle[request.addr] = m.cycle;
+          if (request.op <= 4 && m.pending.exists(m.txn_key(request.core, request.txn))) begin
+            m.pending[m.txn_key(request.core, request.txn)].sent = m.cycle;
+            if (m.pending[m.txn_key(request.core, request.txn)].measured && m.measure_start < 0) begin
+              m.measure_start = m.cycle;
+            end
+          end
+          if (m.latency_start == -2) begin
+            m.latency_start = m.cycle;
+            m.latency_armed = 1'b1;
+          end
+        end
+      end
+
+      // Responses and data
+      if (m.rsp_credits > 0) begin
+        index = m.pick_due(m.cycle, m.rsp_q);
+        if (index >= 0) begin
+          ms_rsp_in_valid <= 1'b1;
+          ms_rsp_in_flit <= m.rsp_q[index].flit[47:0];
+          m.rsp_credits--;
+          m.delivered(m.rsp_q[index]);
+          m.rsp_q.delete(index);
+        end
+      end
+      if (m.dat_credits > 0) begin
+        index = m.pick_due(m.cycle, m.dat_q);
+        if (index >= 0) begin
+          ms_dat_in_valid <= 1'b1;
+          ms_dat_in_flit <= m.dat_q[index].flit;
+          m.dat_credits--;
+          m.delivered(m.dat_q[index]);
+          m.dat_q.delete(index);
+        end
+      end
+
+      // Credits back to the slice, one a cycle on each channel
+      if (m.stop_synced) begin
+        if (m.owed_out_credit[CH_SNP] > 0 && !m.withhold_credit[CH_SNP]) begin
+          ms_snp_credit <= 1'b1;
+          m.owed_out_credit[CH_SNP]--;
+          m.slice_out_credit[CH_SNP]++;
+        end
+        if (m.owed_out_credit[CH_RSP] > 0 && !m.withhold_credit[CH_RSP]) begin
+          ms_rsp_out_credit <= 1'b1;
+          m.owed_out_credit[CH_RSP]--;
+          m.slice_out_credit[CH_RSP]++;
+        end
+        if (m.owed_out_credit[CH_DAT] > 0 && !m.withhold_credit[CH_DAT]) begin
+          ms_dat_out_credit <= 1'b1;
+          m.owed_out_credit[CH_DAT]--;
+          m.slice_out_credit[CH_DAT]++;
+        end
+      end
+    end
+  end
+
+
+
+
+
+  // Waits
+  task automatic mesh_cycles(input int count);
+    repeat (count) @(posedge mesh_clk);
+  endtask
+
+  task automatic wait_idle(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!m.bench_idle()) begin
+      @(posedge mesh_clk);
+      waited++;
+      if (waited > limit) begin
+        m.fail($sformatf("no progress: %0d requests, %0d queued requests, %0d responses and %0d data flits still open after %0d cycles",
+                       m.pending.num(), m.req_q.size(), m.rsp_q.size(), m.dat_q.size(), limit));
+        m.report_open();
+        finish_run();
+      end
+    end
+    mesh_cycles(8);
+  endtask
+
+  task automatic wait_request(input int key, input int limit = 5000);
+    int waited;
+    waited = 0;
+    while (key >= 0 && m.pending.exists(key)) begin
+      @(posedge mesh_clk);
+      waited++;
+      if (waited > limit) begin
+        m.fail($sformatf("%s of line %h by core %0d not answered after %0d cycles", op_name(m.pending[key].op),
+                       m.pending[key].addr, m.pending[key].core, limit));
+        m.report_open();
+        finish_run();
+      end
+    end
+  endtask
+
+
+  // Issue and wait; a request the core may not make is a bench fault
+  task automatic request_and_wait(input int core, input int op, input logic [37:0] addr, input int limit = 5000);
+    int key;
+    key = m.issue(core, op, addr);
+    if (key < 0) begin
+      m.fail($sformatf("bench: core %0d may not send %s of line %h now", core, op_name(op), addr));
+      return;
+    end
+    wait_request(key, limit);
+  endtask
+
+
+
+  // All AHB-Lite transfers go through one process
+  bit ahb_write_request = 1'b0;
+  logic [11:0] ahb_address_request = '0;
+  logic [31:0] ahb_wdata_request = '0;
+  bit ahb_start_now = 1'b0;
+  logic [31:0] ahb_rdata_result;
+  int ahb_outcome_result;
+  int ahb_calls = 0;
+  int ahb_done = 0;
+
+  initial begin
+    forever begin
+      wait (ahb_calls != ahb_done);
+      u_ahb.transfer(ahb_write_request, ahb_address_request, ahb_wdata_request, ahb_rdata_result, ahb_outcome_result,
+                     ahb_start_now);
+      ahb_done = ahb_calls;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output int outcome, input bit start_now = 1'b0);
+    ahb_write_request = write;
+    ahb_address_request = address;
+    ahb_wdata_request = wdata;
+    ahb_start_now = start_now;
+    ahb_calls++;
+    wait (ahb_done == ahb_calls);
+    rdata = ahb_rdata_result;
+    outcome = ahb_outcome_result;
+  endtask
+
+  // Register access
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output int outcome);
+    ahb_transfer(write, address, wdata, rdata, outcome);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    int outcome;
+    ahb_transfer(1'b1, address, value, unused, outcome);
+    if (outcome != AHB_OKAY) begin
+      m.fail($sformatf("AHB write of %h to %h ended with outcome %0d", value, address, outcome));
+    end
+    check_wait_states(address);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    int outcome;
+    ahb_transfer(1'b0, address, '0, value, outcome);
+    if (outcome != AHB_OKAY) begin
+      m.fail($sformatf("AHB read of %h ended with outcome %0d", address, outcome));
+    end
+    check_wait_states(address);
+  endtask
+
+  // Fabric-side registers answer at once, mesh-side ones within 10 wait states
+  function automatic void check_wait_states(input logic [11:0] address);
+    if (address < 12'h020 && u_ahb.last_wait_states != 0) begin
+      m.fail($sformatf("fabric-side register %h took %0d wait states", address, u_ahb.last_wait_states));
+    end
+    if (address >= 12'h020 && u_ahb.last_wait_states > 10) begin
+      m.fail($sformatf("mesh-side register %h took %0d wait states", address, u_ahb.last_wait_states));
+    end
+  endfunction
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      m.fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, value, expected, mask));
+    end
+  endtask
+
+  // Resets
+  task automatic release_mesh_reset(input int stop_offset);
+    // The mesh stop leaves its own reset stop_offset cycles after (negative: before) the slice's pin
+    if (stop_offset < 0) begin
+      @(posedge mesh_clk);
+      m.stop_in_reset = 1'b0;
+      mesh_cycles(-stop_offset);
+      #($urandom_range(800) * 0.001);
+      mesh_rst_n = 1'b1;
+    end else begin
+      #($urandom_range(800) * 0.001);
+      mesh_rst_n = 1'b1;
+      mesh_cycles(stop_offset);
+      @(posedge mesh_clk);
+      m.stop_in_reset = 1'b0;
+    end
+  endtask
+
+  // The pin falls between clock edges, as an asynchronous reset may, and never races an edge here
+  task automatic assert_mesh_reset();
+    #(0.05 + $urandom_range(300) * 0.001);
+    mesh_rst_n = 1'b0;
+    m.stop_reset();
+  endtask
+
+  task automatic mesh_reset_pulse(input real length_ns, input int stop_offset = 0);
+    assert_mesh_reset();
+    #(length_ns);
+    release_mesh_reset(stop_offset);
+  endtask
+
+  // HRESETn is released in step with fab_clk
+  task automatic fab_reset_pulse(input real length_ns);
+    realtime start;
+    fab_rst_n = 1'b0;
+    start = $realtime;
+    while ($realtime - start < length_ns) begin
+      @(posedge fab_clk);
+    end
+    #(0.3);
+    fab_rst_n = 1'b1;
+    @(posedge fab_clk);
+  endtask
+
+  // Power-on reset from whatever state the slice starts in
+  task automatic power_on(input real length_ns, input int stop_offset = 0);
+    mesh_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    m.stop_reset();
+    #(length_ns);
+    @(posedge fab_clk);
+    #(0.3);
+    fab_rst_n = 1'b1;
+    release_mesh_reset(stop_offset);
+  endtask
+
+  task automatic configure();
+    reg_write(REG_SLICE_ID, 32'(m.slice_id));
+    reg_write(REG_MEM_NODE, 32'(m.mem_node));
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic wait_credits(input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!(m.req_credits == 4 && m.rsp_credits == 4 && m.dat_credits == 4 && m.stop_synced
+             && m.owed_out_credit[0] == 0 && m.owed_out_credit[1] == 0 && m.owed_out_credit[2] == 0)) begin
+      @(posedge mesh_clk);
+      waited++;
+      if (waited > limit) begin
+        m.fail($sformatf("slice has not returned its credits %0d cycles after reset (request %0d, response %0d, data %0d)",
+                       limit, m.req_credits, m.rsp_credits, m.dat_credits));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic bring_up(input real length_ns = 100.0, input int stop_offset = 0);
+    power_on(length_ns, stop_offset);
+    configure();
+    wait_credits();
+  endtask
+
+
+
+  // Reads from a pool of lines, requests at most `window` ahead of the slice
+  task automatic read_traffic(input int count, input int tag_count, input int set_count, input int unique_percent,
+                              input bit measured, input int window = 8, input int tag_base = 0, input int set_base = 0);
+    int sent;
+    int refused;
+    logic [37:0] addr;
+    int core;
+    int op;
+    sent = 0;
+    refused = 0;
+    while (sent < count) begin
+      if (m.req_q.size() < window && !m.stop_in_reset && refused < 8) begin
+        addr = m.line_at($urandom_range(3), set_base + $urandom_range(set_count - 1),
+                       tag_base + $urandom_range(tag_count - 1));
+        core = m.random_core_without(addr);
+        op = ($urandom_range(99) < unique_percent) ? 1 : 0;
+        if (core >= 0 && m.issue(core, op, addr, 0, measured) >= 0) begin
+          sent++;
+          refused = 0;
+        end else begin
+          refused++;
+        end
+      end else begin
+        refused = 0;
+        @(posedge mesh_clk);
+      end
+    end
+  endtask
+
+  // Every request type over a small pool of lines
+  task automatic mixed_traffic(input int count, input int tag_count, input int set_count, input int window = 8,
+                               input int bank_count = 4, input int set_base = 0);
+    int sent;
+    int refused;
+    logic [37:0] addr;
+    int core;
+    int op;
+    line_state_t state;
+    sent = 0;
+    refused = 0;
+    while (sent < count) begin
+      if (m.req_q.size() < window && !m.stop_in_reset && refused < 8) begin
+        addr = m.line_at($urandom_range(bank_count - 1), set_base + $urandom_range(set_count - 1),
+                       $urandom_range(tag_count - 1));
+        state = m.get_line(addr);
+        core = $urandom_range(CORES - 1);
+        if (state.owner == core && state.dirty) begin
+          op = 3;
+        end else if (state.holders[core]) begin
+          op = (state.owner != core && $urandom_range(1) == 1) ? 2 : 4;
+        end else begin
+          op = ($urandom_range(99) < 35) ? 1 : 0;
+        end
+        if (m.issue(core, op, addr) >= 0) begin
+          sent++;
+          refused = 0;
+        end else begin
+          refused++;
+        end
+      end else begin
+        refused = 0;
+        @(posedge mesh_clk);
+      end
+    end
+  endtask
+
+  task automatic finish_traffic(input int limit = 20000);
+    wait_idle(limit);
+    m.final_check();
+  endtask
+
+  // Slice status must show idle and a ready filter once traffic is over
+  task automatic expect_idle_status();
+    reg_expect(REG_STATUS, 32'h7, 32'h3, "STATUS after traffic");
+  endtask
+
+  // Helpers for directed cases
+  task automatic own_line(input int core, input logic [37:0] addr, input bit dirty);
+    m.write_policy[m.line_key(core, addr)] = dirty ? 1 : 0;
+    request_and_wait(core, 1, addr);
+    m.write_policy.delete(m.line_key(core, addr));
+  endtask
+
+  task automatic share_line(input int core, input logic [37:0] addr);
+    request_and_wait(core, 0, addr);
+  endtask
+
+  task automatic expect_clean_logs(input string what);
+    reg_expect(REG_PROTO_ERR, 32'h8000_00ff, 32'h0, {what, ": PROTO_ERR"});
+    reg_expect(REG_ECC_FATAL, 32'h8003_ff0f, 32'h0, {what, ": ECC_FATAL"});
+    reg_expect(REG_ECC_CORR, 32'h0000_ffff, 32'h0, {what, ": ECC_CORR"});
+    reg_expect(REG_STATUS, 32'h7, 32'h3, {what, ": STATUS"});
+  endtask
+
+  task automatic finish_test();
+    wait_idle();
+    m.final_check();
+    expect_clean_logs("end of run");
+  endtask
+
+  // Every core gives up every line, so that the filter ends up empty
+  task automatic flush_all_caches();
+    logic [37:0] addrs[$];
+    line_state_t state;
+    foreach (m.lines[a]) begin
+      addrs.push_back(a);
+    end
+    foreach (addrs[i]) begin
+      state = m.get_line(addrs[i]);
+      for (int c = 0; c < CORES; c++) begin
+        if (state.holders[c]) begin
+          while (m.req_q.size() >= 8) begin
+            @(posedge mesh_clk);
+          end
+          void'(m.must_issue(c, (state.owner == c && state.dirty) ? 3 : 4, addrs[i]));
+        end
+      end
+    end
+    wait_idle();
+  endtask
+
+  function automatic void plant_flip(input int slot, input string path, input int address, input logic [127:0] bits);
+    faults[slot].active = 1'b1;
+    faults[slot].path = path;
+    faults[slot].addr = address;
+    faults[slot].flip = bits;
+    faults[slot].stuck_mask = '0;
+    faults[slot].stuck_value = '0;
+    flip_pending[slot] = 1'b1;
+  endfunction
+
+  function automatic void plant_stuck(input int slot, input string path, input int address, input logic [127:0] mask,
+                                      input logic [127:0] value);
+    faults[slot].active = 1'b1;
+    faults[slot].path = path;
+    faults[slot].addr = address;
+    faults[slot].flip = '0;
+    faults[slot].stuck_mask = mask;
+    faults[slot].stuck_value = value;
+    flip_pending[slot] = 1'b0;
+  endfunction
+
+  // Latency of the first snoop on an idle slice
+  task automatic test_latency();
+    logic [37:0] addr;
+    bring_up();
+    addr = m.line_at(1, 37, 5);
+    own_line(3, addr, 1'b1);
+    wait_idle();
+    mesh_cycles(20);
+    m.latency_seen = -1;
+    m.latency_start = -2;
+    request_and_wait(17, 0, addr);
+    if (m.latency_seen < 0) begin
+      m.fail("no snoop for a RdShared of an owned line");
+    end else begin
+      $display("FIGURE snoop_latency_cycles %0d", m.latency_seen);
+      if (m.latency_seen > 8) begin
+        m.fail($sformatf("first snoop in cycle %0d, the limit is 8", m.latency_seen));
+      end
+    end
+    if (m.memrd_cycle[addr] - m.latency_start != 3) begin
+      m.fail($sformatf("MemRd of an idle-slice read on the pins in cycle %0d, expected 3", m.memrd_cycle[addr] - m.latency_start));
+    end
+
+    // RdUnique of a line that three cores share
+    addr = m.line_at(2, 90, 7);
+    share_line(5, addr);
+    share_line(6, addr);
+    share_line(7, addr);
+    wait_idle();
+    mesh_cycles(20);
+    m.latency_seen = -1;
+    m.latency_start = -2;
+    request_and_wait(9, 1, addr);
+    m.info($sformatf("first SnpInv of a RdUnique to a shared line in cycle %0d", m.latency_seen));
+    if (m.latency_seen < 0 || m.latency_seen > 8) begin
+      m.fail($sformatf("first SnpInv in cycle %0d, the limit is 8", m.latency_seen));
+    end
+
+    mixed_traffic(200, 8, 4);
+    finish_test();
+  endtask
+
+  // Number of reads the slice takes at once, with memory answering none of them
+  task automatic measure_tracker();
+    int stable;
+    int last;
+    m.memory_hold = 1'b1;
+    for (int i = 0; i < 72; i++) begin
+      void'(m.must_issue(i % CORES, 0, m.line_at(i % 4, i / 4, 0)));
+    end
+    stable = 0;
+    last = -1;
+    while (stable < 150) begin
+      @(posedge mesh_clk);
+      if (m.memrd_outstanding == last) begin
+        stable++;
+      end else begin
+        stable = 0;
+        last = m.memrd_outstanding;
+      end
+    end
+    m.tracker_entries = m.memrd_outstanding;
+    m.info($sformatf("%0d reads outstanding at memory with 72 offered, %0d requests sent, %0d request credits returned",
+                     m.tracker_entries, 72 - m.req_q.size(), m.slice_credits_seen[0]));
+    if (m.tracker_entries < 16 || m.tracker_entries > 64) begin
+      m.fail($sformatf("slice holds %0d reads at once, TRACKER_ENTRIES must be 16 to 64", m.tracker_entries));
+    end
+    m.memory_hold = 1'b0;
+    foreach (m.memory_held_q[i]) begin
+      m.dat_q.push_back(m.memory_held_q[i]);
+    end
+    m.memory_held_q.delete();
+    wait_idle();
+  endtask
+
+  task automatic fill_filter();
+    logic [37:0] addr;
+    line_state_t state;
+    for (int tag = 0; tag < 16; tag++) begin
+      for (int set = 0; set < 256; set++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          addr = m.line_at(bank, set, tag);
+          state = m.get_line(addr);
+          if (state.holders == 0) begin
+            while (m.req_q.size() >= 8) begin
+              @(posedge mesh_clk);
+            end
+            void'(m.must_issue($urandom_range(CORES - 1), ($urandom_range(99) < 30) ? 1 : 0, addr));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Sustained reads against a full filter
+  task automatic test_workload();
+    longint window;
+    longint memwr_before;
+    longint bi_before;
+    longint snoops_before;
+    real ratio;
+    bring_up();
+    measure_tracker();
+
+    // The fill runs against a fast memory to keep the run short
+    m.memory_latency = 16;
+    fill_filter();
+    wait_idle(60000);
+    m.memory_latency = 128;
+    m.info($sformatf("filter filled, %0d lines held", m.lines.num()));
+
+    m.measure_start = -1;
+    m.measured_done = 0;
+    m.bi_active_peak = 0;
+    memwr_before = m.memwr_count;
+    bi_before = m.bi_snoops_seen;
+    snoops_before = m.snoops_seen;
+    read_traffic(requests_wanted, 64, 256, 30, 1'b1, 8);
+    wait_idle(40000);
+    window = m.last_completion_cycle - m.measure_start + 1;
+    $display("FIGURE workload_requests %0d", m.measured_done);
+    $display("FIGURE workload_cycles %0d", window);
+    $display("FIGURE tracker_entries %0d", m.tracker_entries);
+    ratio = real'(m.measured_done) * 150.0 / (real'(window) * real'(m.tracker_entries));
+    m.info($sformatf("throughput %0.4f requests a cycle, %0.3f of TRACKER_ENTRIES / 150", real'(m.measured_done) / real'(window),
+                   ratio));
+    m.info($sformatf("BI entries busy at most %0d, %0d BI snoops, %0d snoops, %0d MemWr", m.bi_active_peak,
+                   m.bi_snoops_seen - bi_before, m.snoops_seen - snoops_before, m.memwr_count - memwr_before));
+    m.final_check();
+    expect_clean_logs("end of workload");
+  endtask
+
+  // One MBIST run, checked against the expected fail bits
+  task automatic run_mbist(input logic [31:0] fail_lo, input logic [7:0] fail_hi, input bit print_cycles);
+    logic [31:0] status;
+    logic [31:0] value;
+    longint start;
+    bit busy_seen;
+    reg_write(REG_BIST_CTRL, 32'h1);
+    start = m.cycle;
+    busy_seen = 1'b0;
+    do begin
+      mesh_cycles(250);
+      reg_read(REG_BIST_STATUS, status);
+      if (status[1]) begin
+        busy_seen = 1'b1;
+        if (status[0]) begin
+          m.fail("BIST_STATUS shows done while busy");
+        end
+      end
+      if (m.cycle - start > 9000) begin
+        m.fail("MBIST not done 9000 cycles after its start");
+        return;
+      end
+    end while (!status[0] || status[1]);
+    if (!busy_seen) begin
+      m.fail("MBIST never showed busy");
+    end
+    if (status[2]) begin
+      m.fail("accepted MBIST start shows refused");
+    end
+    if (status[3] != ((fail_lo != 0) || (fail_hi != 0))) begin
+      m.fail($sformatf("BIST_STATUS any-fail is %0d", status[3]));
+    end
+    reg_read(REG_BIST_FAIL_LO, value);
+    if (value !== fail_lo) begin
+      m.fail($sformatf("BIST_FAIL_LO is %h, expected %h", value, fail_lo));
+    end
+    reg_read(REG_BIST_FAIL_HI, value);
+    if (value[7:0] !== fail_hi) begin
+      m.fail($sformatf("BIST_FAIL_HI is %h, expected %h", value, fail_hi));
+    end
+    reg_read(REG_BIST_CYCLES, value);
+    m.info($sformatf("MBIST took %0d cycles by BIST_CYCLES, done seen %0d cycles after the start write", value,
+                   m.cycle - start));
+    if (print_cycles) begin
+      $display("FIGURE mbist_cycles %0d", value);
+    end
+    if (value < 5120 || value >= 6000) begin
+      m.fail($sformatf("BIST_CYCLES is %0d, expected 5120 to 5999", value));
+    end
+  endtask
+
+  task automatic test_mbist();
+    int key;
+    logic [31:0] status;
+    bring_up();
+    mixed_traffic(150, 8, 4);
+    wait_idle();
+
+    // Refused while enabled
+    reg_write(REG_BIST_CTRL, 32'h1);
+    mesh_cycles(60);
+    reg_expect(REG_BIST_STATUS, 32'h7, 32'h4, "MBIST start while ENABLE is 1");
+
+    flush_all_caches();
+    reg_write(REG_CTRL, 32'h0);
+    mesh_cycles(40);
+    run_mbist(32'h0, 8'h0, 1'b1);
+
+    // Stuck bits: bank 2 tag macro 1, then line-buffer macro 3, then bank 0 sharer macro 2
+    plant_stuck(0, "u_bank2.g_quad[1].u_tag", 77, 128'h1 << 40, '0);
+    run_mbist(32'h1 << 17, 8'h0, 1'b0);
+    clear_all();
+    plant_stuck(0, "u_line_buffer.g_slice[3].u_rf", 9, 128'h1 << 5, 128'h1 << 5);
+    run_mbist(32'h0, 8'h08, 1'b0);
+    clear_all();
+    plant_stuck(0, "u_bank0.g_quad[2].u_sharer", 200, 128'h1 << 100, 128'h1 << 100);
+    run_mbist(32'h1 << 6, 8'h0, 1'b0);
+    clear_all();
+
+    // A request sent while MBIST runs waits until the filter is clear again
+    reg_write(REG_BIST_CTRL, 32'h1);
+    mesh_cycles(100);
+    key = m.must_issue(11, 1, m.line_at(3, 3, 3));
+    do begin
+      mesh_cycles(250);
+      if (!m.pending.exists(key)) begin
+        m.fail("request answered while MBIST runs");
+      end
+      reg_read(REG_BIST_STATUS, status);
+    end while (!status[0] || status[1]);
+    reg_write(REG_CTRL, 32'h1);
+    wait_request(key);
+    wait_credits();
+
+    mixed_traffic(200, 8, 4);
+    finish_test();
+  endtask
+
+  // Filter errors, planted through the macro models
+  task automatic test_ecc();
+    logic [37:0] addr;
+    logic [31:0] value;
+    int count;
+    bring_up();
+
+    // Single error in a tag way
+    addr = m.line_at(1, 40, 1);
+    own_line(4, addr, 1'b1);
+    share_line(5, m.line_at(1, 40, 2));
+    wait_idle();
+    plant_flip(0, "u_bank1.g_quad[0].u_tag", 40, 128'h1 << (32 * 2 + 5));
+    mesh_cycles(4);
+    request_and_wait(6, 0, addr);
+    wait_idle();
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd1, "single tag error");
+    reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, "single tag error");
+    reg_write(REG_ECC_CORR, 32'h0);
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd0, "ECC_CORR after a write");
+    clear_all();
+
+    // Double error in tag way 7 of an empty set
+    plant_flip(0, "u_bank1.g_quad[1].u_tag", 41, (128'h1 << (32 * 3 + 2)) | (128'h1 << (32 * 3 + 9)));
+    mesh_cycles(4);
+    addr = m.line_at(1, 41, 3);
+    request_and_wait(7, 0, addr);
+    wait_idle();
+    reg_expect(REG_ECC_FATAL, 32'h8003_ff0f, 32'h8000_0000 | (32'd1 << 16) | (32'd41 << 8) | 32'd7,
+               "double tag error in bank 1 set 41 way 7");
+    request_and_wait(8, 1, m.line_at(1, 41, 4));
+    request_and_wait(9, 1, addr);
+    share_line(10, addr);
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd0, "double tag error is not a corrected error");
+    reg_write(REG_ECC_FATAL, 32'h0);
+    reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, "ECC_FATAL after a write");
+    clear_all();
+
+    // Stuck bit in tag way 1
+    own_line(10, m.line_at(1, 42, 1), 1'b1);
+    share_line(11, m.line_at(1, 42, 2));
+    wait_idle();
+    plant_stuck(0, "u_bank1.g_quad[0].u_tag", 42, 128'h1 << (32 + 3), 128'h1 << (32 + 3));
+    request_and_wait(12, 0, m.line_at(1, 42, 1));
+    request_and_wait(13, 1, m.line_at(1, 42, 2));
+    request_and_wait(14, 0, m.line_at(1, 42, 3));
+    void'(m.must_issue(15, 0, m.line_at(1, 42, 1)));
+    void'(m.must_issue(16, 1, m.line_at(1, 42, 3)));
+    void'(m.must_issue(17, 0, m.line_at(1, 42, 4)));
+    wait_idle();
+    reg_read(REG_ECC_CORR, value);
+    m.info($sformatf("stuck tag bit: %0d corrections over 6 lookups", value[15:0]));
+    if (value[15:0] < 6) begin
+      m.fail($sformatf("stuck tag bit corrected %0d times over 6 lookups of its set", value[15:0]));
+    end
+    reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, "stuck tag bit");
+    clear_all();
+    reg_write(REG_ECC_CORR, 32'h0);
+
+    // Single error in a sharer way
+    addr = m.line_at(1, 43, 1);
+    share_line(12, addr);
+    share_line(13, addr);
+    wait_idle();
+    plant_flip(0, "u_bank1.g_quad[0].u_sharer", 43, 128'h1 << 2);
+    mesh_cycles(4);
+    request_and_wait(14, 1, addr);
+    wait_idle();
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd1, "single sharer error");
+    reg_write(REG_ECC_CORR, 32'h0);
+    clear_all();
+
+    // Double errors in every sharer way of a set: the record reads as all cores
+    addr = m.line_at(1, 44, 1);
+    share_line(20, addr);
+    share_line(21, addr);
+    wait_idle();
+    for (int quad = 0; quad < 4; quad++) begin
+      plant_flip(quad, $sformatf("u_bank1.g_quad[%0d].u_sharer", quad), 44,
+                 {4{32'h0000_0202}});
+    end
+    mesh_cycles(4);
+    m.snooped_cores.delete(addr);
+    request_and_wait(22, 1, addr);
+    wait_idle();
+    count = m.snooped_cores.exists(addr) ? $countones(m.snooped_cores[addr]) : 0;
+    m.info($sformatf("RdUnique after sharer double errors snooped %0d cores", count));
+    if (count < 63) begin
+      m.fail($sformatf("sharer double error: RdUnique snooped %0d cores, expected all 63 others", count));
+    end
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd16, "sharer double errors in all 16 ways");
+    reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, "sharer double errors");
+    reg_write(REG_ECC_CORR, 32'h0);
+    clear_all();
+    request_and_wait(23, 0, addr);
+
+    // Stuck bit in a sharer way
+    addr = m.line_at(1, 45, 1);
+    share_line(23, addr);
+    share_line(24, addr);
+    wait_idle();
+    plant_stuck(0, "u_bank1.g_quad[0].u_sharer", 45, 128'h1 << 24, 128'h1 << 24);
+    request_and_wait(25, 0, addr);
+    request_and_wait(26, 1, addr);
+    request_and_wait(27, 0, addr);
+    wait_idle();
+    reg_read(REG_ECC_CORR, value);
+    if (value[15:0] < 3) begin
+      m.fail($sformatf("stuck sharer bit corrected %0d times over 3 lookups of its set", value[15:0]));
+    end
+    clear_all();
+    reg_write(REG_ECC_CORR, 32'h0);
+
+    // Scrub finds an error in a set that no request touches
+    plant_flip(0, "u_bank2.g_quad[3].u_tag", 46, 128'h1 << (32 + 12));
+    reg_write(REG_SCRUB, 32'd1);
+    mesh_cycles(3000);
+    reg_write(REG_SCRUB, 32'd0);
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd1, "scrub of a single tag error");
+    reg_write(REG_ECC_CORR, 32'h0);
+    clear_all();
+
+    mixed_traffic(300, 6, 8, 8, 2, 40);
+    finish_test();
+  endtask
+
+  // Orders of messages on one line
+  task automatic test_races();
+    logic [37:0] addr;
+    int key;
+    bring_up();
+
+    // Same-line chains
+    addr = m.line_at(0, 10, 1);
+    share_line(1, addr);
+    share_line(2, addr);
+    share_line(3, addr);
+    wait_idle();
+    m.write_policy[m.line_key(1, addr)] = 1;
+    m.write_policy[m.line_key(2, addr)] = 1;
+    void'(m.must_issue(1, 2, addr));
+    void'(m.must_issue(2, 2, addr));
+    void'(m.must_issue(3, 4, addr));
+    void'(m.must_issue(4, 0, addr));
+    void'(m.must_issue(5, 1, addr));
+    void'(m.must_issue(6, 0, addr));
+    void'(m.must_issue(7, 0, addr));
+    wait_idle();
+    m.write_policy.delete();
+    mixed_traffic(400, 2, 1, 8, 1);
+    wait_idle();
+
+    // DR-1: dirty owner answers early, memory late, then every entry is reused
+    addr = m.line_at(1, 11, 1);
+    own_line(8, addr, 1'b1);
+    m.memory_latency_override[addr] = 400;
+    key = m.must_issue(9, 0, addr);
+    wait_request(key);
+    read_traffic(150, 8, 64, 30, 1'b0, 8, 100, 100);
+    wait_idle();
+    m.memory_latency_override.delete();
+    request_and_wait(10, 1, addr);
+
+    // DR-6: SnpData long after MemData although its SnpResp came first
+    addr = m.line_at(2, 12, 1);
+    own_line(11, addr, 1'b1);
+    m.snoop_data_extra[m.line_key(11, addr)] = 200;
+    request_and_wait(12, 0, addr);
+    addr = m.line_at(2, 13, 1);
+    own_line(13, addr, 1'b1);
+    m.partial_snoop_data = 1'b1;
+    m.snoop_data_extra[m.line_key(13, addr)] = 200;
+    request_and_wait(14, 1, addr);
+    addr = m.line_at(2, 14, 1);
+    own_line(15, addr, 1'b1);
+    m.snoop_data_extra[m.line_key(15, addr)] = -3;
+    m.response_extra[m.line_key(15, addr)] = 150;
+    request_and_wait(16, 0, addr);
+    m.partial_snoop_data = 1'b0;
+    m.snoop_data_extra.delete();
+    m.response_extra.delete();
+
+    // Case 2: snoop responses after MemData
+    addr = m.line_at(3, 14, 1);
+    own_line(17, addr, 1'b0);
+    m.response_extra[m.line_key(17, addr)] = 200;
+    request_and_wait(18, 0, addr);
+    addr = m.line_at(3, 15, 1);
+    own_line(19, addr, 1'b1);
+    m.response_extra[m.line_key(19, addr)] = 200;
+    m.snoop_data_extra[m.line_key(19, addr)] = 220;
+    request_and_wait(20, 0, addr);
+    addr = m.line_at(0, 16, 1);
+    share_line(21, addr);
+    share_line(22, addr);
+    share_line(23, addr);
+    m.response_extra[m.line_key(22, addr)] = 250;
+    request_and_wait(24, 1, addr);
+    addr = m.line_at(0, 17, 1);
+    share_line(25, addr);
+    share_line(26, addr);
+    m.response_extra[m.line_key(26, addr)] = 250;
+    request_and_wait(25, 2, addr);
+    m.response_extra.delete();
+    m.snoop_data_extra.delete();
+
+    // Case 4: CleanUnique from a core invalidated while it waited
+    addr = m.line_at(1, 18, 1);
+    share_line(27, addr);
+    share_line(28, addr);
+    share_line(29, addr);
+    m.write_policy[m.line_key(27, addr)] = 1;
+    m.write_policy[m.line_key(28, addr)] = 1;
+    m.write_policy[m.line_key(29, addr)] = 1;
+    void'(m.must_issue(27, 2, addr));
+    void'(m.must_issue(28, 2, addr));
+    void'(m.must_issue(29, 2, addr));
+    wait_idle();
+    m.write_policy.delete();
+    request_and_wait(30, 0, addr);
+
+    // Case 5: stale WriteBack while a coarse vector covers its core
+    addr = m.line_at(1, 19, 1);
+    own_line(4, addr, 1'b1);
+    void'(m.must_issue(4, 3, addr, 800));
+    m.write_policy[m.line_key(8, addr)] = 1;
+    request_and_wait(8, 1, addr);
+    request_and_wait(5, 0, addr);
+    request_and_wait(12, 0, addr);
+    request_and_wait(16, 0, addr);
+    request_and_wait(20, 0, addr);
+    wait_idle();
+    m.write_policy.delete();
+    request_and_wait(31, 1, addr);
+    request_and_wait(32, 0, addr);
+
+    finish_test();
+  endtask
+
+  // Output credits: the slice uses exactly the credits that the mesh stop handed out
+  task automatic check_full_credits(input string what);
+    int flits_before;
+    int base;
+    line_state_t state;
+    if (m.slice_out_credit[CH_SNP] != m.stop_credits || m.slice_out_credit[CH_RSP] != m.stop_credits
+        || m.slice_out_credit[CH_DAT] != m.stop_credits) begin
+      m.fail($sformatf("%s: credits handed out %0d %0d %0d, expected %0d", what, m.slice_out_credit[CH_SNP],
+                     m.slice_out_credit[CH_RSP], m.slice_out_credit[CH_DAT], m.stop_credits));
+    end
+    base = $urandom_range(150);
+
+    m.withhold_credit[CH_SNP] = 1'b1;
+    flits_before = m.out_flits[CH_SNP];
+    for (int i = 0; i < m.stop_credits + 4; i++) begin
+      void'(m.must_issue(40 + i % 20, 0, m.line_at(i % 4, base + i / 4, 9)));
+    end
+    mesh_cycles(300);
+    if (m.out_flits[CH_SNP] - flits_before != m.stop_credits) begin
+      m.fail($sformatf("%s: %0d snoop-channel flits on %0d credits", what, m.out_flits[CH_SNP] - flits_before, m.stop_credits));
+    end
+    m.withhold_credit[CH_SNP] = 1'b0;
+    wait_idle();
+
+    m.withhold_credit[CH_DAT] = 1'b1;
+    flits_before = m.out_flits[CH_DAT];
+    for (int i = 0; i < m.stop_credits + 4; i++) begin
+      void'(m.must_issue(40 + i % 20, 0, m.line_at(i % 4, base + 40 + i / 4, 9)));
+    end
+    mesh_cycles(m.memory_latency + 300);
+    if (m.out_flits[CH_DAT] - flits_before != m.stop_credits) begin
+      m.fail($sformatf("%s: %0d data-out flits on %0d credits", what, m.out_flits[CH_DAT] - flits_before, m.stop_credits));
+    end
+    m.withhold_credit[CH_DAT] = 1'b0;
+    wait_idle();
+
+    m.withhold_credit[CH_RSP] = 1'b1;
+    flits_before = m.out_flits[CH_RSP];
+    for (int i = 0; i < m.stop_credits + 4; i++) begin
+      void'(m.must_issue(40 + i % 20, 4, m.line_at(i % 4, base + 40 + i / 4, 9)));
+    end
+    mesh_cycles(200);
+    if (m.out_flits[CH_RSP] - flits_before != m.stop_credits) begin
+      m.fail($sformatf("%s: %0d response-out flits on %0d credits", what, m.out_flits[CH_RSP] - flits_before, m.stop_credits));
+    end
+    m.withhold_credit[CH_RSP] = 1'b0;
+    wait_idle();
+  endtask
+
+  task automatic test_credits();
+    int core;
+    int flits_before;
+    longint bi_before;
+    bring_up(100.0, -6);
+    check_full_credits("mesh stop left reset first");
+    mesh_reset_pulse(64.0, 6);
+    wait_credits();
+    check_full_credits("slice left reset first");
+    m.stop_credits = 15;
+    mesh_reset_pulse(64.0, 0);
+    wait_credits();
+    check_full_credits("15 credits a channel");
+    m.stop_credits = 4;
+    mesh_reset_pulse(64.0, 0);
+    wait_credits();
+
+    // DR-3: sets full of dirty exclusive lines
+    m.memory_latency = 20;
+    for (int s = 0; s < 6; s++) begin
+      for (int t = 0; t < 16; t++) begin
+        core = (s * 16 + t) % CORES;
+        m.write_policy[m.line_key(core, m.line_at(s % 4, 60 + s, t))] = 1;
+        while (m.req_q.size() >= 8) begin
+          @(posedge mesh_clk);
+        end
+        void'(m.must_issue(core, 1, m.line_at(s % 4, 60 + s, t)));
+      end
+    end
+    wait_idle();
+    m.write_policy.delete();
+    m.memory_latency = 128;
+
+    // Data-out credits withheld while dirty victims and memory data arrive back to back
+    m.withhold_credit[CH_DAT] = 1'b1;
+    bi_before = m.bi_snoops_seen;
+    flits_before = m.out_flits[CH_DAT];
+    for (int i = 0; i < 12; i++) begin
+      m.memory_latency_override[m.line_at(i % 4, 120 + i, 3)] = 10 + i % 3;
+      void'(m.must_issue(50 + i % 10, 0, m.line_at(i % 4, 120 + i, 3)));
+      void'(m.must_issue(30 + i % 10, 0, m.line_at((i % 6) % 4, 60 + i % 6, 16 + i / 6)));
+    end
+    mesh_cycles(500);
+    m.info($sformatf("%0d data-out flits and %0d BI snoops while data-out credits were withheld",
+                     m.out_flits[CH_DAT] - flits_before, m.bi_snoops_seen - bi_before));
+    m.withhold_credit[CH_DAT] = 1'b0;
+    wait_idle();
+    m.memory_latency_override.delete();
+
+    // Snoop credits withheld under mixed traffic
+    fork
+      mixed_traffic(300, 20, 8);
+      begin
+        mesh_cycles(150);
+        m.withhold_credit[CH_SNP] = 1'b1;
+        mesh_cycles(200);
+        m.withhold_credit[CH_SNP] = 1'b0;
+      end
+    join
+    finish_test();
+  endtask
+
+  function automatic bit all_launched(input logic [37:0] addrs[$]);
+    foreach (addrs[i]) begin
+      if (!m.memrd_cycle.exists(addrs[i])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Victims and the back-invalidation table
+  task automatic test_victims();
+    logic [37:0] addr;
+    logic [37:0] live[$];
+    int live_keys[$];
+    int key;
+    int done;
+    bring_up();
+
+    // DR-2: one set full of live transactions, then a miss in it
+    for (int t = 0; t < 16; t++) begin
+      addr = m.line_at(2, 77, t);
+      m.memory_latency_override[addr] = 600;
+      live.push_back(addr);
+      live_keys.push_back(m.must_issue(t + 1, 0, addr));
+      m.bi_watch[addr] = 1'b1;
+    end
+    while (!all_launched(live)) begin
+      @(posedge mesh_clk);
+    end
+    mesh_cycles(10);
+    key = m.must_issue(40, 0, m.line_at(2, 77, 16));
+    wait_request(key);
+    done = 0;
+    foreach (live_keys[i]) begin
+      if (!m.pending.exists(live_keys[i])) begin
+        done++;
+      end
+    end
+    if (done == 0) begin
+      m.fail("a miss completed while all 16 ways of its set were held by live transactions");
+    end
+    wait_idle();
+    m.memory_latency_override.delete();
+    m.bi_watch.delete();
+
+    // BI table: 20 full sets of shared lines, victims answered late. Shared victims need no data-out
+    // credit, so only the table itself limits how many are in flight.
+    m.memory_latency = 20;
+    for (int s = 0; s < 20; s++) begin
+      for (int t = 0; t < 16; t++) begin
+        addr = m.line_at(s % 4, 100 + s / 4, t);
+        while (m.req_q.size() >= 8) begin
+          @(posedge mesh_clk);
+        end
+        void'(m.must_issue((s * 16 + t) % CORES, 0, addr));
+      end
+    end
+    wait_idle();
+    m.memory_latency = 128;
+    m.bi_response_extra = 300;
+    m.bi_active_peak = 0;
+    for (int s = 0; s < 20; s++) begin
+      void'(m.must_issue(63 - s, 0, m.line_at(s % 4, 100 + s / 4, 16)));
+    end
+    wait_idle();
+    m.bi_response_extra = 0;
+    m.info($sformatf("BI entries busy at most %0d with 20 victims answered late", m.bi_active_peak));
+    if (m.bi_active_peak != 16) begin
+      m.fail($sformatf("at most %0d BI entries were busy with 20 slow victims, expected 16", m.bi_active_peak));
+    end
+
+    // Case 1: an older lookup evicts a line whose read follows 1 to 4 cycles later
+    m.memory_latency = 20;
+    for (int gap = 1; gap <= 4; gap++) begin
+      addr = m.line_at(3, 150 + gap, 0);
+      own_line(4, addr, 1'b1);
+      for (int t = 1; t < 16; t++) begin
+        void'(m.must_issue(10 + t, 0, m.line_at(3, 150 + gap, t)));
+      end
+      wait_idle();
+      for (int t = 1; t < 16; t++) begin
+        m.memory_latency_override[m.line_at(3, 150 + gap, t)] = 400;
+        void'(m.must_issue(30 + t, 0, m.line_at(3, 150 + gap, t)));
+      end
+      mesh_cycles(40);
+      m.bi_before_case1 = m.bi_snoops_seen;
+      void'(m.must_issue(50, 0, m.line_at(3, 150 + gap, 16)));
+      void'(m.must_issue(9, 0, addr, gap));
+      wait_idle();
+      m.memory_latency_override.delete();
+      m.info($sformatf("case 1 with gap %0d: %0d BI snoops, line %0s evicted by the older lookup", gap,
+                       m.bi_snoops_seen - m.bi_before_case1, m.bi_snooped.exists(addr) ? "was" : "was not"));
+    end
+    m.memory_latency = 128;
+
+    // Case 3: dirty data passed on by RdUnique reaches memory
+    addr = m.line_at(0, 170, 1);
+    own_line(1, addr, 1'b1);
+    own_line(2, addr, 1'b0);
+    request_and_wait(2, 4, addr);
+    request_and_wait(3, 0, addr);
+
+    mixed_traffic(300, 24, 2);
+    finish_test();
+  endtask
+
+  task automatic test_writeback();
+    logic [37:0] addr;
+    bring_up();
+
+    // Accepted WriteBack, then a read from memory
+    addr = m.line_at(0, 30, 1);
+    own_line(5, addr, 1'b1);
+    request_and_wait(5, 3, addr);
+    request_and_wait(6, 0, addr);
+
+    // Evict of a clean exclusive line and of one sharer
+    addr = m.line_at(1, 30, 1);
+    own_line(5, addr, 1'b0);
+    request_and_wait(5, 4, addr);
+    request_and_wait(6, 1, addr);
+    addr = m.line_at(2, 30, 1);
+    share_line(1, addr);
+    share_line(2, addr);
+    share_line(3, addr);
+    request_and_wait(2, 4, addr);
+    request_and_wait(4, 1, addr);
+
+    // Stale WriteBack after SnpShared and after SnpInv
+    addr = m.line_at(3, 30, 1);
+    own_line(7, addr, 1'b1);
+    void'(m.must_issue(7, 3, addr, 200));
+    request_and_wait(8, 0, addr);
+    wait_idle();
+    addr = m.line_at(0, 31, 1);
+    own_line(7, addr, 1'b1);
+    void'(m.must_issue(7, 3, addr, 200));
+    m.write_policy[m.line_key(8, addr)] = 1;
+    request_and_wait(8, 1, addr);
+    wait_idle();
+    request_and_wait(9, 0, addr);
+
+    // Stale Evict leaves the new owner listed
+    addr = m.line_at(1, 31, 1);
+    share_line(9, addr);
+    share_line(10, addr);
+    void'(m.must_issue(9, 4, addr, 200));
+    m.write_policy[m.line_key(11, addr)] = 1;
+    request_and_wait(11, 1, addr);
+    wait_idle();
+    request_and_wait(12, 0, addr);
+    m.write_policy.delete();
+
+    // WriteBack and a read of its line back to back
+    addr = m.line_at(2, 31, 1);
+    own_line(13, addr, 1'b1);
+    void'(m.must_issue(13, 3, addr));
+    void'(m.must_issue(14, 0, addr));
+    wait_idle();
+
+    // Reserved opcode: logged, dropped, credit returned
+    m.issue_reserved(5, m.line_at(0, 0, 0));
+    mesh_cycles(40);
+    if (m.req_credits != 4) begin
+      m.fail($sformatf("request credit of a reserved opcode not returned (%0d credits held)", m.req_credits));
+    end
+    reg_expect(REG_PROTO_ERR, 32'h8000_00ff, 32'h8000_0001, "request with a reserved opcode");
+    reg_write(REG_PROTO_ERR, 32'h0);
+    reg_expect(REG_PROTO_ERR, 32'h8000_00ff, 32'h0, "PROTO_ERR after a write");
+
+    // Registers: ID and an unmapped offset
+    reg_expect(REG_ID, 32'hffff_ffff, 32'h4841_0001, "ID");
+    reg_expect(12'h100, 32'hffff_ffff, 32'h0, "unmapped offset");
+
+    mixed_traffic(800, 24, 8);
+    finish_test();
+  endtask
+
+  // Lookups into banks in a given order; MemRd shows when each lookup launched
+  task automatic bank_burst(input string what, input int mode, input int count, input int set_base);
+    logic [37:0] addrs[$];
+    int banks[$];
+    int bank;
+    longint offset;
+    longint gap;
+    bit back_to_back;
+    wait_idle();
+    for (int i = 0; i < count; i++) begin
+      case (mode)
+        0: bank = i % 2;
+        1: bank = i % 4;
+        2: bank = 0;
+        default: bank = (i % 4 == 3) ? 0 : i % 4;
+      endcase
+      banks.push_back(bank);
+      addrs.push_back(m.line_at(bank, set_base + i, 5));
+      void'(m.must_issue(i % CORES, 0, addrs[i]));
+    end
+    wait_idle();
+    back_to_back = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      if (m.request_pin_cycle[addrs[i]] - m.request_pin_cycle[addrs[0]] != i) begin
+        back_to_back = 1'b0;
+      end
+      offset = m.memrd_cycle[addrs[i]] - m.request_pin_cycle[addrs[i]];
+      if ((mode == 0 || mode == 1) && offset != 3) begin
+        m.fail($sformatf("%s: lookup %0d (bank %0d) sent MemRd in cycle %0d of its request, expected 3", what, i,
+                       banks[i], offset));
+      end
+      for (int j = 0; j < i; j++) begin
+        gap = m.memrd_cycle[addrs[i]] - m.memrd_cycle[addrs[j]];
+        if (banks[i] == banks[j] && (gap == 1 || gap == 3 || gap == -1 || gap == -3)) begin
+          m.fail($sformatf("%s: bank %0d took lookups %0d cycles apart", what, banks[i], gap));
+        end
+      end
+    end
+    m.info($sformatf("%s: requests %0s back to back, MemRd of the last %0d cycles after the first", what,
+                   back_to_back ? "went" : "did not go", m.memrd_cycle[addrs[count - 1]] - m.memrd_cycle[addrs[0]]));
+    if ((mode == 0 || mode == 1) && !back_to_back) begin
+      m.fail($sformatf("%s: the mesh stop could not send the requests back to back", what));
+    end
+
+    // Every line must be tracked: a RdUnique from another core has to invalidate the first
+    foreach (addrs[i]) begin
+      void'(m.must_issue((i + 32) % CORES, 1, addrs[i]));
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_banks();
+    m.stop_credits = 15;
+    bring_up();
+    bank_burst("two banks alternating", 0, 16, 0);
+    bank_burst("four banks in turn", 1, 16, 40);
+    bank_burst("one bank", 2, 12, 80);
+    bank_burst("banks 0, 1, 2, 0", 3, 4, 100);
+    bank_burst("banks 0, 1, 2, 0 repeated", 3, 16, 110);
+    mixed_traffic(400, 4, 2, 8, 4);
+    finish_test();
+  endtask
+
+  // Reset helpers
+  task automatic both_reset_pulse(input real length_ns);
+    #(0.05 + $urandom_range(300) * 0.001);
+    mesh_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    m.stop_reset();
+    fork
+      begin
+        #(length_ns);
+        @(posedge fab_clk);
+        #(0.3);
+        fab_rst_n = 1'b1;
+      end
+      begin
+        #(length_ns + $urandom_range(8000) * 0.001);
+        release_mesh_reset(0);
+      end
+    join
+  endtask
+
+  task automatic reset_by_kind(input int kind, input real length_ns);
+    case (kind)
+      0: mesh_reset_pulse(length_ns);
+      1: fab_reset_pulse(length_ns);
+      default: both_reset_pulse(length_ns);
+    endcase
+  endtask
+
+  // After any reset: configuration written again where the fabric side lost it, one read checked
+  task automatic recover(input int kind);
+    logic [37:0] addr;
+    if (kind != 0) begin
+      configure();
+    end
+    wait_credits();
+    reg_expect(REG_STATUS, 32'h7, 32'h3, "STATUS after reset");
+    addr = m.line_at($urandom_range(3), $urandom_range(255), 200 + $urandom_range(20));
+    request_and_wait(m.random_core_without(addr), $urandom_range(1), addr);
+  endtask
+
+  // A reset of the given kind in each mesh cycle of a mesh-side register access
+  task automatic sweep_reset(input int kind);
+    longint start;
+    int length;
+    logic [31:0] value;
+    int outcome;
+    start = m.cycle;
+    reg_read(REG_STATUS, value);
+    length = int'(m.cycle - start);
+    m.info($sformatf("STATUS access takes %0d mesh cycles, reset swept across it", length));
+    for (int k = 0; k <= length + 1; k++) begin
+      fork
+        ahb_transfer(1'b0, REG_STATUS, '0, value, outcome);
+        begin
+          mesh_cycles(k);
+          reset_by_kind(kind, 64.0);
+        end
+      join
+      if (outcome == AHB_TIMEOUT || (kind == 0 && outcome == AHB_ABORTED) || (kind == 1 && outcome == AHB_ERROR)) begin
+        m.fail($sformatf("reset %0d cycles into a STATUS access: access ended with outcome %0d", k, outcome));
+      end
+      recover(kind);
+    end
+  endtask
+
+  task automatic test_reset_mesh();
+    logic [31:0] value;
+    int outcome;
+    int key;
+    bring_up();
+
+    // Mid-traffic
+    fork
+      mixed_traffic(500, 16, 8, 8);
+      begin
+        mesh_cycles(600);
+        mesh_reset_pulse(64.0 + $urandom_range(20));
+        wait_credits();
+      end
+    join
+    finish_traffic();
+    expect_clean_logs("after a mesh reset in traffic");
+
+    // During the reset: mesh-side registers answer ERROR, fabric-side ones work
+    assert_mesh_reset();
+    repeat (5) @(posedge fab_clk);
+    ahb_transfer(1'b0, REG_STATUS, '0, value, outcome);
+    if (outcome != AHB_ERROR) begin
+      m.fail($sformatf("STATUS read during mesh reset ended with outcome %0d, expected ERROR", outcome));
+    end
+    ahb_transfer(1'b1, REG_ECC_CORR, '0, value, outcome);
+    if (outcome != AHB_ERROR) begin
+      m.fail($sformatf("ECC_CORR write during mesh reset ended with outcome %0d, expected ERROR", outcome));
+    end
+    reg_expect(REG_ID, 32'hffff_ffff, 32'h4841_0001, "ID during mesh reset");
+    reg_expect(REG_MEM_NODE, 32'h7f, 32'(m.mem_node), "MEM_NODE during mesh reset");
+    #(40.0);
+
+    // First cycle after the reset: an AHB access, and a request as soon as a credit comes
+    fork
+      release_mesh_reset(0);
+      ahb_transfer(1'b0, REG_STATUS, '0, value, outcome);
+    join
+    if (outcome != AHB_OKAY && outcome != AHB_ERROR) begin
+      m.fail($sformatf("STATUS read in the first cycle after mesh reset ended with outcome %0d", outcome));
+    end
+    key = m.must_issue(33, 1, m.line_at(2, 2, 2));
+    wait_request(key);
+    wait_credits();
+    if (m.request_pin_cycle[m.line_at(2, 2, 2)] < 0) begin
+      m.fail("request not sent");
+    end
+
+    m.memory_latency = 32;
+    sweep_reset(0);
+    m.memory_latency = 128;
+    mixed_traffic(200, 16, 8, 8);
+    finish_test();
+  endtask
+
+  task automatic test_reset_fab();
+    logic [31:0] value;
+    int outcome;
+    longint done_before;
+    bit traffic_over;
+    bring_up();
+
+    // Mid-traffic: the mesh side keeps running, an AHB transfer is aborted
+    traffic_over = 1'b0;
+    fork
+      begin
+        mixed_traffic(500, 16, 8, 8);
+        traffic_over = 1'b1;
+      end
+      begin
+        mesh_cycles(500);
+        done_before = m.completions;
+        fab_reset_pulse(64.0 + $urandom_range(20));
+        mesh_cycles(300);
+        if (m.completions <= done_before) begin
+          m.fail("no request completed across a fabric reset");
+        end
+      end
+      begin
+        while (!traffic_over) begin
+          ahb_transfer(1'b0, REG_STATUS, '0, value, outcome);
+          if (outcome != AHB_OKAY && outcome != AHB_ABORTED) begin
+            m.fail($sformatf("STATUS read around a fabric reset ended with outcome %0d", outcome));
+          end
+        end
+      end
+    join
+    finish_traffic();
+    reg_expect(REG_CTRL, 32'h1, 32'h0, "CTRL after fabric reset");
+    reg_expect(REG_SLICE_ID, 32'h3f, 32'h0, "SLICE_ID after fabric reset");
+    reg_expect(REG_MEM_NODE, 32'h7f, 32'd64, "MEM_NODE after fabric reset");
+    reg_expect(REG_STATUS, 32'h7, 32'h3, "STATUS after fabric reset");
+
+    // DR-5: transfers in the first cycle after the reset
+    fab_rst_n = 1'b0;
+    repeat (17) @(posedge fab_clk);
+    #(0.3);
+    fab_rst_n = 1'b1;
+    ahb_transfer(1'b1, REG_MEM_NODE, 32'(m.mem_node), value, outcome, 1'b1);
+    if (outcome != AHB_OKAY) begin
+      m.fail($sformatf("write in the first cycle after fabric reset ended with outcome %0d", outcome));
+    end
+    reg_expect(REG_MEM_NODE, 32'h7f, 32'(m.mem_node), "MEM_NODE written in the first cycle after fabric reset");
+    fab_rst_n = 1'b0;
+    repeat (17) @(posedge fab_clk);
+    #(0.3);
+    fab_rst_n = 1'b1;
+    ahb_transfer(1'b0, REG_ID, '0, value, outcome, 1'b1);
+    if (outcome != AHB_OKAY || value !== 32'h4841_0001) begin
+      m.fail($sformatf("ID read in the first cycle after fabric reset: outcome %0d, value %h", outcome, value));
+    end
+    configure();
+    wait_credits();
+    read_traffic(40, 16, 16, 30, 1'b0);
+    wait_idle();
+
+    m.memory_latency = 32;
+    sweep_reset(1);
+    m.memory_latency = 128;
+    mixed_traffic(200, 16, 8, 8);
+    finish_test();
+  endtask
+
+  task automatic test_reset_both();
+    // Minimum length from the power-on state
+    m.memory_latency = 32;
+    power_on(64.0);
+    configure();
+    wait_credits();
+    read_traffic(40, 16, 16, 30, 1'b0);
+    wait_idle();
+
+    // Both together in mid-traffic, then each alone at the minimum length
+    fork
+      mixed_traffic(400, 16, 8, 8);
+      begin
+        mesh_cycles(400);
+        both_reset_pulse(64.0);
+        configure();
+      end
+    join
+    wait_credits();
+    finish_traffic();
+    mesh_reset_pulse(64.0);
+    recover(0);
+    fab_reset_pulse(64.0);
+    recover(1);
+
+    sweep_reset(2);
+    m.memory_latency = 128;
+    mixed_traffic(200, 16, 8, 8);
+    finish_test();
+  endtask
+
+  // Run selection and watchdog
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("requests=%d", requests_wanted));
+    void'($urandom(seed));
+    for (int c = 0; c < CORES; c++) begin
+      m.next_txn[c] = 0;
+    end
+    for (int h = 0; h < 128; h++) begin
+      m.home_owed[h] = 0;
+      m.snoop_owed[h] = 0;
+      m.home_open[h] = 1'b0;
+      m.home_request[h] = -1;
+    end
+    clear_all();
+    m.info($sformatf("test %s seed %0d mesh period %0.3f ns", test_name, seed, mesh_period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "mbist": test_mbist();
+      "reset_mesh": test_reset_mesh();
+      "reset_fab": test_reset_fab();
+      "reset_both": test_reset_both();
+      "ecc": test_ecc();
+      "races": test_races();
+      "credits": test_credits();
+      "victims": test_victims();
+      "writeback": test_writeback();
+      "banks": test_banks();
+      default: m.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    realtime limit_ns;
+    limit_ns = 400000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    m.fail($sformatf("watchdog: run still going after %0.0f ns", limit_ns));
+    m.report_open();
+    finish_run();
+  end
+
+endmodule
