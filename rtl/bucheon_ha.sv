@@ -111,6 +111,7 @@ module bucheon_ha
 
   // Lookup arbitration
   logic [3:0] bank_ready;
+  logic [3:0] bank_refused;
   ha_lookup_res_t [3:0] bank_result;
   ha_lookup_req_t [3:0] bank_request;
   logic [ADDR_W-1:0] cand_addr;
@@ -188,7 +189,7 @@ module bucheon_ha
 
   // Egress
   logic [2:0] memrd_space;
-  logic [2:0] job_space;
+  logic [3:0] job_space;
   logic [6:0] job_count;
   logic bi_credit_reserve;
   logic [3:0] bi_credit_index;
@@ -235,6 +236,7 @@ module bucheon_ha
     .init_start(filter_clear),
     .bank_ready(bank_ready),
     .bank_result(bank_result),
+    .bank_refused(bank_refused),
     .bank_request(bank_request),
     .request_valid(request_valid),
     .request(request),
@@ -384,6 +386,7 @@ module bucheon_ha
     .rst(mesh_rst),
     .lookup_req(bank_request[0]),
     .lookup_res(bank_result[0]),
+    .refused(bank_refused[0]),
     .ready(bank_ready[0]),
     .init_start(filter_clear),
     .ecc_event(ecc_event[0]),
@@ -402,6 +405,7 @@ module bucheon_ha
     .rst(mesh_rst),
     .lookup_req(bank_request[1]),
     .lookup_res(bank_result[1]),
+    .refused(bank_refused[1]),
     .ready(bank_ready[1]),
     .init_start(filter_clear),
     .ecc_event(ecc_event[1]),
@@ -420,6 +424,7 @@ module bucheon_ha
     .rst(mesh_rst),
     .lookup_req(bank_request[2]),
     .lookup_res(bank_result[2]),
+    .refused(bank_refused[2]),
     .ready(bank_ready[2]),
     .init_start(filter_clear),
     .ecc_event(ecc_event[2]),
@@ -438,6 +443,7 @@ module bucheon_ha
     .rst(mesh_rst),
     .lookup_req(bank_request[3]),
     .lookup_res(bank_result[3]),
+    .refused(bank_refused[3]),
     .ready(bank_ready[3]),
     .init_start(filter_clear),
     .ecc_event(ecc_event[3]),

@@ -25,7 +25,7 @@ module ha_egress
 
   // Snoop job in R6, and its target count one cycle later
   input  ha_snoop_job_t job,
-  output logic [2:0] job_space,
+  output logic [3:0] job_space,
   output logic [6:0] job_count,
 
   // Credit held by a BI entry
@@ -68,7 +68,9 @@ module ha_egress
   output logic [DAT_FLIT_W-1:0] ms_dat_out_flit
 );
 
-  localparam int JOB_DEPTH = 4;
+  // The arbiter keeps room for a job from every lookup in R2 to R6 and from the one it launches. Eight
+  // entries let it launch every cycle with two jobs still waiting for the snoop channel.
+  localparam int JOB_DEPTH = 8;
   localparam int MEMRD_DEPTH = 4;
 
   // Cores named by a sharer record, without the requester where it must not be snooped
@@ -113,15 +115,15 @@ module ha_egress
 
   // Snoop job queue
   ha_snoop_job_t job_queue [JOB_DEPTH];
-  logic [1:0] job_read;
-  logic [1:0] job_write;
-  logic [2:0] job_fill;
+  logic [2:0] job_read;
+  logic [2:0] job_write;
+  logic [3:0] job_fill;
   logic [63:0] job_targets;
   logic job_real;
 
   assign job_targets = expand(job.sharers, job.requester, job.skip_requester);
   assign job_real = job.valid && (|job_targets);
-  assign job_space = 3'(JOB_DEPTH) - job_fill;
+  assign job_space = 4'(JOB_DEPTH) - job_fill;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,7 +150,7 @@ module ha_egress
   logic [63:0] source_targets;
   logic source_valid;
 
-  assign source_queued = job_fill != 3'd0;
+  assign source_queued = job_fill != 4'd0;
   assign source = source_queued ? job_queue[job_read] : job;
   assign source_targets = source_queued ? expand(source.sharers, source.requester, source.skip_requester) : job_targets;
   assign source_valid = !engine_valid && (source_queued || job_real);
@@ -270,12 +272,12 @@ module ha_egress
       engine_has_credit <= 1'b0;
     end else begin
       if (job_pop) begin
-        job_read <= job_read + 2'd1;
+        job_read <= job_read + 3'd1;
       end
       if (job_push) begin
-        job_write <= job_write + 2'd1;
+        job_write <= job_write + 3'd1;
       end
-      job_fill <= job_fill + 3'(job_push) - 3'(job_pop);
+      job_fill <= job_fill + 4'(job_push) - 4'(job_pop);
 
       if (engine_valid) begin
         engine_valid <= |remaining;

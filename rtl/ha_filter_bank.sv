@@ -13,6 +13,7 @@ module ha_filter_bank
   input  logic rst,
   input  ha_lookup_req_t lookup_req,
   output ha_lookup_res_t lookup_res,
+  output logic refused,
   output logic ready,
   input  logic init_start,
   output ha_ecc_event_t ecc_event,
@@ -96,6 +97,7 @@ module ha_filter_bank
   // R4 stage
   logic r4_valid;
   logic [1:0] r4_outcome;
+  logic r4_refused;
   logic r4_hit;
   logic r4_fill;
   logic r4_victim;
@@ -116,6 +118,7 @@ module ha_filter_bank
 
   // Result register
   logic result_valid;
+  logic result_refused;
   logic [5:0] result_entry;
   logic [1:0] result_outcome;
   logic result_hit;
@@ -545,12 +548,14 @@ module ha_filter_bank
     if (rst) begin
       r4_valid <= 1'b0;
       r4_error <= 1'b0;
+      r4_refused <= 1'b0;
       best_found <= 1'b0;
     end else begin
       r4_valid <= decide;
       r4_error <= fix_start;
       if (decide) begin
         r4_outcome <= decide_outcome;
+        r4_refused <= stage_reject && !slow_select && is_read(stage_op);
         r4_hit <= decide_hit;
         r4_fill <= decide_fill;
         r4_victim <= decide_victim;
@@ -611,6 +616,7 @@ module ha_filter_bank
     if (rst) begin
       result_entry <= '0;
       result_outcome <= LK_DONE;
+      result_refused <= 1'b0;
       result_hit <= 1'b0;
       result_way <= '0;
       result_old_state <= '0;
@@ -622,6 +628,7 @@ module ha_filter_bank
     end else if (r4_valid) begin
       result_entry <= stage_entry;
       result_outcome <= done_outcome;
+      result_refused <= r4_refused && !r4_error;
       result_hit <= done_hit;
       result_way <= result_used ? r4_way : '0;
       result_old_state <= result_used ? old_state : '0;
@@ -648,6 +655,9 @@ module ha_filter_bank
     victim_state: {1'b0, result_old_state},
     victim_sharers: result_old_sharers
   };
+
+  // Read turned away during a set correction, for the check in the arbiter
+  assign refused = result_valid && result_refused;
 
   // ECC events, one for each quad of a set correction
   always_ff @(posedge clk) begin

@@ -18,6 +18,7 @@ module ha_lookup_arb
   // Banks
   input  logic [3:0] bank_ready,
   input  ha_lookup_res_t [3:0] bank_result,
+  input  logic [3:0] bank_refused,
   output ha_lookup_req_t [3:0] bank_request,
 
   // New request at the queue head
@@ -57,7 +58,7 @@ module ha_lookup_arb
   output logic bi_link,
 
   // Space downstream
-  input  logic [2:0] job_space,
+  input  logic [3:0] job_space,
   input  logic [2:0] memrd_space,
 
   // MemRd in R2
@@ -126,7 +127,7 @@ module ha_lookup_arb
   logic memrd_ok;
   logic result_last;
 
-  assign job_ok = job_space > (in_flight + 3'(result_last));
+  assign job_ok = job_space > ({1'b0, in_flight} + 4'(result_last));
   assign memrd_ok = memrd_space > 3'(hist_memrd[0]);
 
   // Scrub walk
@@ -355,6 +356,10 @@ module ha_lookup_arb
   // so it is replayed as a corrected replay too and keeps other fills out of the bank until then.
   assign result_unsafe = result.valid && ((result.outcome == LK_CANCEL) ||
                                           ((result.outcome == LK_REPLAY) && result_shadow));
+
+  // A read that reaches its bank has sent MemRd, so a refusal must come back as a corrected replay, or
+  // another fill could evict the line before the read holds its way.
+  refused_read_corrected: assert property (@(posedge clk) disable iff (rst) (|bank_refused) |-> result_unsafe);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -190,7 +190,8 @@ module ha_tb;
     end
     finished = 1'b1;
     if (m.errors == 0) begin
-      $display("BENCH PASS %s", test_name);
+      $display("INFO test %s done", test_name);
+      $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s with %0d errors", test_name, m.errors);
     end
@@ -854,6 +855,10 @@ module ha_tb;
                    ratio));
     m.info($sformatf("BI entries busy at most %0d, %0d BI snoops, %0d snoops, %0d MemWr", m.bi_active_peak,
                    m.bi_snoops_seen - bi_before, m.snoops_seen - snoops_before, m.memwr_count - memwr_before));
+    if (m.measured_done < requests_wanted || ratio < 1.0) begin
+      m.fail($sformatf("throughput: %0d requests in %0d cycles is %0.3f of TRACKER_ENTRIES / 150, at least 1.0 is required",
+                       m.measured_done, window, ratio));
+    end
     m.final_check();
     expect_clean_logs("end of workload");
   endtask
@@ -959,7 +964,10 @@ module ha_tb;
   // Filter errors, planted through the macro models
   task automatic test_ecc();
     logic [37:0] addr;
+    logic [37:0] fake;
     logic [31:0] value;
+    logic [31:0] fatal;
+    longint bi_before;
     int count;
     bring_up();
 
@@ -978,21 +986,57 @@ module ha_tb;
     reg_expect(REG_ECC_CORR, 32'hffff, 32'd0, "ECC_CORR after a write");
     clear_all();
 
-    // Double error in tag way 7 of an empty set
-    plant_flip(0, "u_bank1.g_quad[1].u_tag", 41, (128'h1 << (32 * 3 + 2)) | (128'h1 << (32 * 3 + 9)));
+    // Double error in tag way 7 of an empty set. The raw word reads as line `fake` shared by core 0, so a
+    // match would show as a snoop of core 0 and a victim choice as a back-invalidation of `fake`.
+    fake = m.line_at(1, 41, 22'h20_0000);
+    fatal = 32'h8000_0000 | (32'd1 << 16) | (32'd41 << 8) | 32'd7;
+    plant_flip(0, "u_bank1.g_quad[1].u_tag", 41, (128'h1 << (32 * 3 + 21)) | (128'h1 << (32 * 3 + 22)));
     mesh_cycles(4);
-    addr = m.line_at(1, 41, 3);
-    request_and_wait(7, 0, addr);
+    m.snooped_cores.delete(fake);
+    own_line(7, fake, 1'b0);
     wait_idle();
-    reg_expect(REG_ECC_FATAL, 32'h8003_ff0f, 32'h8000_0000 | (32'd1 << 16) | (32'd41 << 8) | 32'd7,
-               "double tag error in bank 1 set 41 way 7");
-    request_and_wait(8, 1, m.line_at(1, 41, 4));
-    request_and_wait(9, 1, addr);
-    share_line(10, addr);
+    reg_expect(REG_ECC_FATAL, 32'h8003_ff0f, fatal, "double tag error in bank 1 set 41 way 7");
+    if (m.snooped_cores.exists(fake) && m.snooped_cores[fake] != 0) begin
+      m.fail($sformatf("RdUnique of line %h matched the uncorrectable way 7 and snooped cores %h", fake,
+                       m.snooped_cores[fake]));
+    end
+    request_and_wait(7, 4, fake);
     reg_expect(REG_ECC_CORR, 32'hffff, 32'd0, "double tag error is not a corrected error");
+
+    // The word stays in the macro, so a cleared log fills again at the next lookup of the set
     reg_write(REG_ECC_FATAL, 32'h0);
     reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, "ECC_FATAL after a write");
+    addr = m.line_at(1, 41, 3);
+    request_and_wait(8, 0, addr);
+    reg_expect(REG_ECC_FATAL, 32'h8003_ff0f, fatal, "ECC_FATAL logged again after a clear");
+
+    // Way 7 is never a victim: 17 lines in the 15 other ways evict at least two
+    bi_before = m.bi_snoops_seen;
+    m.bi_snooped.delete(fake);
+    m.memory_latency = 20;
+    for (int t = 4; t < 20; t++) begin
+      void'(m.must_issue(20 + t, $urandom_range(1), m.line_at(1, 41, t)));
+    end
+    wait_idle();
+    m.memory_latency = 128;
+    request_and_wait(9, 1, addr);
+    if (m.bi_snoops_seen - bi_before < 2) begin
+      m.fail($sformatf("17 lines in set 41 with one uncorrectable way caused %0d back-invalidations, expected 2 or more",
+                       m.bi_snoops_seen - bi_before));
+    end
+    if (m.bi_snooped.exists(fake)) begin
+      m.fail("uncorrectable way 7 was chosen as a victim");
+    end
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd0, "lookups of a set with an uncorrectable tag way");
+    reg_expect(REG_ECC_FATAL, 32'h8003_ff0f, fatal, "ECC_FATAL keeps the first error");
+
+    // Flipping the two bits back repairs the word, and the log stays clear
+    plant_flip(0, "u_bank1.g_quad[1].u_tag", 41, (128'h1 << (32 * 3 + 21)) | (128'h1 << (32 * 3 + 22)));
+    mesh_cycles(4);
     clear_all();
+    reg_write(REG_ECC_FATAL, 32'h0);
+    request_and_wait(10, 0, m.line_at(1, 41, 20));
+    reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, "ECC_FATAL after the word was repaired");
 
     // Stuck bit in tag way 1
     own_line(10, m.line_at(1, 42, 1), 1'b1);
@@ -1028,6 +1072,22 @@ module ha_tb;
     reg_write(REG_ECC_CORR, 32'h0);
     clear_all();
 
+    // Single errors in three ways of quad 0 and one way of quad 3 count two quads
+    addr = m.line_at(1, 47, 1);
+    share_line(30, addr);
+    share_line(31, addr);
+    wait_idle();
+    plant_flip(0, "u_bank1.g_quad[0].u_tag", 47, (128'h1 << 3) | (128'h1 << (32 * 2 + 7)));
+    plant_flip(1, "u_bank1.g_quad[0].u_sharer", 47, 128'h1 << (32 + 4));
+    plant_flip(2, "u_bank1.g_quad[3].u_tag", 47, 128'h1 << (32 + 27));
+    mesh_cycles(4);
+    request_and_wait(32, 1, addr);
+    wait_idle();
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd2, "single errors in two quads of a set");
+    reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, "single errors in two quads of a set");
+    reg_write(REG_ECC_CORR, 32'h0);
+    clear_all();
+
     // Double errors in every sharer way of a set: the record reads as all cores
     addr = m.line_at(1, 44, 1);
     share_line(20, addr);
@@ -1046,7 +1106,7 @@ module ha_tb;
     if (count < 63) begin
       m.fail($sformatf("sharer double error: RdUnique snooped %0d cores, expected all 63 others", count));
     end
-    reg_expect(REG_ECC_CORR, 32'hffff, 32'd16, "sharer double errors in all 16 ways");
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd4, "sharer double errors in all 16 ways, one count a quad");
     reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, "sharer double errors");
     reg_write(REG_ECC_CORR, 32'h0);
     clear_all();
@@ -1119,7 +1179,25 @@ module ha_tb;
     m.memory_latency_override.delete();
     request_and_wait(10, 1, addr);
 
-    // DR-6: SnpData long after MemData although its SnpResp came first
+    // Entry release after Comp: a CleanUnique of the only sharer is answered at once, but its entry
+    // stays allocated until its MemData, 400 cycles later, while other reads reuse every other entry.
+    addr = m.line_at(1, 20, 1);
+    share_line(34, addr);
+    m.memory_latency_override[addr] = 400;
+    m.write_policy[m.line_key(34, addr)] = 0;
+    key = m.must_issue(34, 2, addr);
+    wait_request(key);
+    if (m.cycle - m.memrd_cycle[addr] >= 400) begin
+      m.fail("CleanUnique of the only sharer was not answered before its MemData");
+    end
+    read_traffic(150, 8, 64, 30, 1'b0, 8, 120, 160);
+    wait_idle();
+    m.memory_latency_override.delete();
+    m.write_policy.delete();
+    request_and_wait(35, 0, addr);
+
+    // DR-6: SnpData long after MemData although its SnpResp came first. The second line is the
+    // announced-data order: SnpResp with data follows, then MemData, then SnpData.
     addr = m.line_at(2, 12, 1);
     own_line(11, addr, 1'b1);
     m.snoop_data_extra[m.line_key(11, addr)] = 200;
@@ -1138,7 +1216,7 @@ module ha_tb;
     m.snoop_data_extra.delete();
     m.response_extra.delete();
 
-    // Case 2: snoop responses after MemData
+    // CompData waits for every snoop response, here arriving after MemData
     addr = m.line_at(3, 14, 1);
     own_line(17, addr, 1'b0);
     m.response_extra[m.line_key(17, addr)] = 200;
@@ -1162,7 +1240,7 @@ module ha_tb;
     m.response_extra.delete();
     m.snoop_data_extra.delete();
 
-    // Case 4: CleanUnique from a core invalidated while it waited
+    // CleanUnique after losing the copy: cores invalidated while their CleanUnique waits get CompData
     addr = m.line_at(1, 18, 1);
     share_line(27, addr);
     share_line(28, addr);
@@ -1177,7 +1255,7 @@ module ha_tb;
     m.write_policy.delete();
     request_and_wait(30, 0, addr);
 
-    // Case 5: stale WriteBack while a coarse vector covers its core
+    // Stale WriteBack while a coarse vector covers its core
     addr = m.line_at(1, 19, 1);
     own_line(4, addr, 1'b1);
     void'(m.must_issue(4, 3, addr, 800));
@@ -1322,9 +1400,12 @@ module ha_tb;
     int live_keys[$];
     int key;
     int done;
+    int core;
+    longint bi_before;
     bring_up();
 
-    // DR-2: one set full of live transactions, then a miss in it
+    // DR-2 and held ways: one set full of live transactions, then a miss in it. No live line may
+    // get a back-invalidation before its CompAck.
     for (int t = 0; t < 16; t++) begin
       addr = m.line_at(2, 77, t);
       m.memory_latency_override[addr] = 600;
@@ -1377,7 +1458,74 @@ module ha_tb;
       m.fail($sformatf("at most %0d BI entries were busy with 20 slow victims, expected 16", m.bi_active_peak));
     end
 
-    // Case 1: an older lookup evicts a line whose read follows 1 to 4 cycles later
+    // BI release: dirty victims whose SnpData, and so MemWr and MemWrAck, come 100 cycles before
+    // their SnpResp. Each BI entry must stay allocated until that SnpResp, and 16 victims reuse the
+    // table meanwhile. A SnpResp that finds its entry freed shows in PROTO_ERR at the end.
+    m.memory_latency = 20;
+    for (int s = 0; s < 8; s++) begin
+      for (int t = 0; t < 16; t++) begin
+        core = (s * 16 + t) % CORES;
+        addr = m.line_at(s % 4, 180 + s / 4, t);
+        m.write_policy[m.line_key(core, addr)] = 1;
+        while (m.req_q.size() >= 8) begin
+          @(posedge mesh_clk);
+        end
+        void'(m.must_issue(core, 1, addr));
+      end
+    end
+    wait_idle();
+    m.write_policy.delete();
+    for (int s = 0; s < 8; s++) begin
+      for (int t = 0; t < 16; t++) begin
+        m.response_extra[m.line_key((s * 16 + t) % CORES, m.line_at(s % 4, 180 + s / 4, t))] = 100;
+      end
+    end
+    bi_before = m.bi_snoops_seen;
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 8; s++) begin
+        void'(m.must_issue(63 - s, 0, m.line_at(s % 4, 180 + s / 4, 16 + round)));
+      end
+      mesh_cycles(30);
+    end
+    wait_idle();
+    m.response_extra.delete();
+    m.info($sformatf("BI release: %0d back-invalidations of dirty lines with late SnpResp", m.bi_snoops_seen - bi_before));
+    if (m.bi_snoops_seen - bi_before < 16) begin
+      m.fail($sformatf("16 misses in full sets caused %0d back-invalidations", m.bi_snoops_seen - bi_before));
+    end
+
+    // CAM timing: a read fills the last free way of a set whose other 15 lines have live reads, and a
+    // read of another line of the set follows 1 to 6 cycles later. The second read must see the new
+    // line's way as held, so it waits rather than evict a line with an open transaction.
+    for (int gap = 1; gap <= 6; gap++) begin
+      m.memory_latency = 20;
+      live.delete();
+      for (int t = 0; t < 15; t++) begin
+        addr = m.line_at(2, 190 + gap, t);
+        void'(m.must_issue(t + 1, 0, addr));
+        live.push_back(addr);
+      end
+      wait_idle();
+      m.memory_latency = 200;
+      foreach (live[i]) begin
+        m.memrd_cycle.delete(live[i]);
+        m.bi_watch[live[i]] = 1'b1;
+        void'(m.must_issue(i + 20, 0, live[i]));
+      end
+      while (!all_launched(live)) begin
+        @(posedge mesh_clk);
+      end
+      addr = m.line_at(2, 190 + gap, 15);
+      m.bi_watch[addr] = 1'b1;
+      void'(m.must_issue(40, 0, addr));
+      void'(m.must_issue(41, 0, m.line_at(2, 190 + gap, 16), gap));
+      wait_idle();
+      m.bi_watch.delete();
+    end
+    m.memory_latency = 128;
+
+    // MemRd on a replay: an older lookup evicts a line whose read follows 1 to 4 cycles later. The
+    // read must not send MemRd before the victim's dirty data is acknowledged by memory.
     m.memory_latency = 20;
     for (int gap = 1; gap <= 4; gap++) begin
       addr = m.line_at(3, 150 + gap, 0);
@@ -1391,22 +1539,23 @@ module ha_tb;
         void'(m.must_issue(30 + t, 0, m.line_at(3, 150 + gap, t)));
       end
       mesh_cycles(40);
-      m.bi_before_case1 = m.bi_snoops_seen;
+      m.bi_before_replay = m.bi_snoops_seen;
       void'(m.must_issue(50, 0, m.line_at(3, 150 + gap, 16)));
       void'(m.must_issue(9, 0, addr, gap));
       wait_idle();
       m.memory_latency_override.delete();
-      m.info($sformatf("case 1 with gap %0d: %0d BI snoops, line %0s evicted by the older lookup", gap,
-                       m.bi_snoops_seen - m.bi_before_case1, m.bi_snooped.exists(addr) ? "was" : "was not"));
+      m.info($sformatf("MemRd on a replay, gap %0d: %0d BI snoops, line %0s evicted by the older lookup", gap,
+                       m.bi_snoops_seen - m.bi_before_replay, m.bi_snooped.exists(addr) ? "was" : "was not"));
     end
     m.memory_latency = 128;
 
-    // Case 3: dirty data passed on by RdUnique reaches memory
+    // Dirty data passed on by RdUnique reaches memory: the first owner reads it back after the
+    // second owner dropped it clean
     addr = m.line_at(0, 170, 1);
     own_line(1, addr, 1'b1);
     own_line(2, addr, 1'b0);
     request_and_wait(2, 4, addr);
-    request_and_wait(3, 0, addr);
+    request_and_wait(1, 0, addr);
 
     mixed_traffic(300, 24, 2);
     finish_test();
@@ -1535,6 +1684,71 @@ module ha_tb;
     wait_idle();
   endtask
 
+  function automatic void expect_snooped(input logic [37:0] addr, input logic [63:0] cores, input string what);
+    logic [63:0] seen;
+    seen = m.snooped_cores.exists(addr) ? m.snooped_cores[addr] : '0;
+    if (seen !== cores) begin
+      m.fail($sformatf("%s: line %h snooped cores %h, expected %h", what, addr, seen, cores));
+    end
+    m.snooped_cores.delete(addr);
+  endfunction
+
+  // Bank port: an Evict and a read of another set of the same bank, `gap` cycles apart. A read that
+  // met the Evict's write in the macro would lose one of them, which shows in the snoops of the read
+  // and of the RdUniques that follow.
+  task automatic bank_port_pair(input int gap);
+    logic [37:0] evicted;
+    logic [37:0] owned;
+    string what;
+    what = $sformatf("Evict and read %0d cycles apart in one bank", gap);
+    evicted = m.line_at(0, 130 + 2 * gap, 1);
+    owned = m.line_at(0, 131 + 2 * gap, 1);
+    m.write_policy[m.line_key(3, owned)] = 1;
+    void'(m.must_issue(1, 0, evicted));
+    void'(m.must_issue(2, 0, evicted));
+    void'(m.must_issue(3, 1, owned));
+    wait_idle();
+    m.write_policy.delete();
+    m.snooped_cores.delete(evicted);
+    m.snooped_cores.delete(owned);
+    void'(m.must_issue(1, 4, evicted));
+    void'(m.must_issue(4, 0, owned, gap));
+    wait_idle();
+    expect_snooped(owned, 64'h1 << 3, what);
+    request_and_wait(5, 1, evicted);
+    expect_snooped(evicted, 64'h1 << 2, what);
+    request_and_wait(6, 1, owned);
+    expect_snooped(owned, (64'h1 << 3) | (64'h1 << 4), what);
+  endtask
+
+  // Set-busy replay: reads of two owned lines of one set, `gap` cycles apart. Both lines must end up
+  // as two lookups one after the other would leave them.
+  task automatic same_set_pair(input int gap);
+    logic [37:0] first;
+    logic [37:0] second;
+    string what;
+    what = $sformatf("two reads of one set %0d cycles apart", gap);
+    first = m.line_at(1, 150 + gap, 1);
+    second = m.line_at(1, 150 + gap, 2);
+    m.write_policy[m.line_key(7, first)] = 1;
+    m.write_policy[m.line_key(8, second)] = 1;
+    void'(m.must_issue(7, 1, first));
+    void'(m.must_issue(8, 1, second));
+    wait_idle();
+    m.write_policy.delete();
+    m.snooped_cores.delete(first);
+    m.snooped_cores.delete(second);
+    void'(m.must_issue(9, 0, first));
+    void'(m.must_issue(10, 1, second, gap));
+    wait_idle();
+    expect_snooped(first, 64'h1 << 7, what);
+    expect_snooped(second, 64'h1 << 8, what);
+    request_and_wait(11, 1, first);
+    expect_snooped(first, (64'h1 << 7) | (64'h1 << 9), what);
+    request_and_wait(12, 0, second);
+    expect_snooped(second, 64'h1 << 10, what);
+  endtask
+
   task automatic test_banks();
     m.stop_credits = 15;
     bring_up();
@@ -1543,6 +1757,14 @@ module ha_tb;
     bank_burst("one bank", 2, 12, 80);
     bank_burst("banks 0, 1, 2, 0", 3, 4, 100);
     bank_burst("banks 0, 1, 2, 0 repeated", 3, 16, 110);
+    m.memory_latency = 20;
+    for (int gap = 1; gap <= 4; gap++) begin
+      bank_port_pair(gap);
+    end
+    for (int gap = 1; gap <= 5; gap++) begin
+      same_set_pair(gap);
+    end
+    m.memory_latency = 128;
     mixed_traffic(400, 4, 2, 8, 4);
     finish_test();
   endtask

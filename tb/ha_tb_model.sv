@@ -77,7 +77,7 @@ package ha_tb_model_pkg;
     longint measured_done = 0;
     longint last_completion_cycle = 0;
     longint measure_start = -1;
-    longint bi_before_case1 = 0;
+    longint bi_before_replay = 0;
     int bi_response_extra = 0;
     logic [63:0] snooped_cores[logic [37:0]];
     int tracker_entries = 0;
@@ -313,6 +313,27 @@ package ha_tb_model_pkg;
       end
     endfunction
 
+    // Requests to one line are served in pin order and snoop before they are answered, so a tracker
+    // snoop belongs to the oldest request on its line that is sent and still unanswered.
+    function void check_snoop_target(input int target, input logic [37:0] addr);
+      int oldest;
+      longint oldest_sent;
+      oldest = -1;
+      oldest_sent = 0;
+      foreach (pending[k]) begin
+        if (pending[k].addr == addr && pending[k].sent >= 0 && (oldest < 0 || pending[k].sent < oldest_sent)) begin
+          oldest = k;
+          oldest_sent = pending[k].sent;
+        end
+      end
+      if (oldest < 0) begin
+        fail($sformatf("snoop of line %h to core %0d, but no request on the line is outstanding", addr, target));
+      end else if (pending[oldest].core == target) begin
+        fail($sformatf("snoop of line %h sent to core %0d, the requester of its own %s", addr, target,
+                       op_name(pending[oldest].op)));
+      end
+    endfunction
+
     // Snoop channel: SnpShared, SnpInv and MemRd
     function void take_snoop(input logic [79:0] raw);
       snp_flit_t flit;
@@ -366,6 +387,9 @@ package ha_tb_model_pkg;
               if (bi_watch.exists(flit.addr)) begin
                 fail($sformatf("line %h chosen as victim while a transaction on it is live", flit.addr));
               end
+            end
+            if (!flit.home[6]) begin
+              check_snoop_target(int'(flit.target), flit.addr);
             end
             core_snoop(int'(flit.target), int'(flit.home), flit.addr, flit.opcode, pin);
             if (bi_active_count() > bi_active_peak) begin
