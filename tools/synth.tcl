@@ -35,7 +35,8 @@ read_rtl -top $::env(DESIGN_TOP) -parameter TRACKER_ENTRIES=$::env(TRACKER_ENTRI
 set_layout_estimate -no_port_buffers
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check of the layout netlist
+synthesize -effort $::env(SYNTH_EFFORT) -stages $build/stages
 
 report_results > $build/results.txt
 report_cell_usage -flat > $build/cell_usage.txt

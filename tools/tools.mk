@@ -25,3 +25,6 @@ GDS_MERGE = $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 # Four-state simulation for the project's own checks (reset X check, scan shift): compile and run in one call
 export SIMULATOR = poppy sim
+
+# Layout hooks: laypnr's own post-route repair
+export POST_ROUTE_HOOK = tools/post_route.tcl
