@@ -8,7 +8,7 @@ include flow/config.mk
 include tools/tools.mk
 
 export THREADS := 8
-export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export FLOW_DIR := flow
 export FLOW_BUILD := build/flow
 export FLOW_SDC := constraints/flow.sdc
@@ -24,33 +24,44 @@ STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 
-.PHONY: synth floorplan place timing picture early check signoff model ci clean FORCE
+.PHONY: synth floorplan place cts route final eco gds timing picture early check equivalence signoff model ci clean FORCE
+
+# Timed stages, each with its reports of the functional and BIST modes
+LAYOUT_STAGES := 6_place 7_cts 8_groute 9_route 10_final
+stage_reports = $(foreach mode,func mbist,$(REPORTS)/$(1)_$(mode).txt)
 
 synth: $(FLOW_BUILD)/synth/bucheon_ha.v
 floorplan: $(FLOW_BUILD)/5_scan.odb
-place: $(FLOW_BUILD)/6_place.odb timing picture
-timing: $(REPORTS)/6_place_func.txt $(REPORTS)/6_place_mbist.txt
+place: $(FLOW_BUILD)/6_place.odb $(call stage_reports,6_place) $(FLOW_BUILD)/6_place.png
+cts: $(FLOW_BUILD)/7_cts.odb $(call stage_reports,7_cts)
+route: $(FLOW_BUILD)/9_route.odb $(call stage_reports,8_groute) $(call stage_reports,9_route)
+final: $(FLOW_BUILD)/10_final.odb $(foreach stage,$(LAYOUT_STAGES),$(call stage_reports,$(stage))) \
+  $(FLOW_BUILD)/10_final.png
+gds: $(FLOW_BUILD)/final.gds
+timing: $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(stage).odb),$(call stage_reports,$(stage))))
 picture: $(FLOW_BUILD)/6_place.png
 
 # A stage is redone when the content of its inputs changes, not their dates: its stamp holds their
-# hashes and is rewritten only when they differ.
+# hashes, and the values of the make variables named in $(3), and is rewritten only when they differ.
 define stamp
 $(STAMPS)/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); $(foreach name,$(3),echo '$(name)=$($(name))';) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Runs one layout stage: $(1) script, $(2) database it starts from, $(3) log name
+# Runs one layout stage: $(1) script, $(2) database it starts from, $(3) log name, $(4) settings of
+# the stage's environment
 define layout_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@start=$$(date +%s); \
-	STAGE_IN=$(2) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(3).log && \
+	$(4) STAGE_IN=$(2) $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(3).log && \
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtime.txt
 endef
+POST_CTS := TIMING_CORNERS="$(POST_CTS_CORNERS)" CLOCK_TREE_BUILT=1
 
-# Synthesis
-$(eval $(call stamp,synth,$(DESIGN_FILES) $(FLOW_CONSTRAINTS) tools/synth.tcl $(SETTINGS)))
+# Synthesis; the entry count may come from the command line, so its value is part of the stamp
+$(eval $(call stamp,synth,$(DESIGN_FILES) $(FLOW_CONSTRAINTS) tools/synth.tcl $(SETTINGS),TRACKER_ENTRIES))
 $(FLOW_BUILD)/synth/bucheon_ha.v: $(STAMPS)/synth
 	@mkdir -p $(@D) $(LOGS)
 	@start=$$(date +%s); \
@@ -83,15 +94,52 @@ $(eval $(call stamp,6_place,$(FLOW_BUILD)/5_scan.odb flow/place.tcl flow/scan_st
 $(FLOW_BUILD)/6_place.odb: $(STAMPS)/6_place
 	$(call layout_stage,place,$(FLOW_BUILD)/5_scan.odb,6_place)
 
-# Timing of the placed design in the functional and BIST modes
-$(REPORTS)/6_place_%.txt: $(FLOW_BUILD)/6_place.odb flow/report.tcl $(CONSTRAINTS)
-	@mkdir -p $(@D)
-	MODE=$* STAGE_IN=$< $(LAYOUT) flow/report.tcl 2>&1 | tee $@
+# Clock trees, with hold repair at both corners
+$(eval $(call stamp,7_cts,$(FLOW_BUILD)/6_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_CONSTRAINTS) $(SETTINGS)))
+$(FLOW_BUILD)/7_cts.odb: $(STAMPS)/7_cts
+	$(call layout_stage,cts,$(FLOW_BUILD)/6_place.odb,7_cts,TIMING_CORNERS="$(POST_CTS_CORNERS)")
+
+# Global and detailed routing; the script stops after global routing on overflow or a far setup miss
+$(eval $(call stamp,9_route,$(FLOW_BUILD)/7_cts.odb flow/route.tcl $(FLOW_CONSTRAINTS) $(SETTINGS)))
+$(FLOW_BUILD)/9_route.odb: $(STAMPS)/9_route
+	$(call layout_stage,route,$(FLOW_BUILD)/7_cts.odb,9_route,$(POST_CTS))
+$(FLOW_BUILD)/8_groute.odb: $(FLOW_BUILD)/9_route.odb ;
+
+# Fill, the final database and the layout netlist
+$(eval $(call stamp,10_final,$(FLOW_BUILD)/9_route.odb flow/final.tcl $(FLOW_CONSTRAINTS) $(SETTINGS)))
+$(FLOW_BUILD)/10_final.odb: $(STAMPS)/10_final
+	$(call layout_stage,final,$(FLOW_BUILD)/9_route.odb,10_final,$(POST_CTS))
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/10_final.odb ;
+
+# ECO round on the final database, outside the stage chain: sign-off's parasitics and the round's edits
+ECO_PARASITICS ?= build/signoff-full/parasitics
+ECO_EDITS ?=
+eco: $(FLOW_BUILD)/10_final.odb
+	$(call layout_stage,eco,$(FLOW_BUILD)/10_final.odb,11_eco,$(POST_CTS) ECO_PARASITICS=$(ECO_PARASITICS) ECO_EDITS=$(ECO_EDITS))
+
+# GDS: the routed DEF merged with the cells' layouts by KLayout
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
+	$(GDS_MERGE) flow/gds.py --def $< --platform $(PLATFORM_DIR) --macros "$(MACRO_NAMES)" --out $@ \
+	  2>&1 | tee $(LOGS)/gds.log
+
+# Timing of a saved stage in the functional and BIST modes, at each corner of the stage
+report_env = $(if $(filter 6_place,$(1)),,$(POST_CTS))
+define stage_timing
+$(REPORTS)/$(1)_%.txt: $(FLOW_BUILD)/$(1).odb flow/report.tcl $(CONSTRAINTS)
+	@mkdir -p $$(@D)
+	$(call report_env,$(1)) MODE=$$* STAGE=$(1) STAGE_IN=$$< $(LAYOUT) flow/report.tcl 2>&1 | tee $$@.log
+	@grep -E "^(mode|corner|clock|  |unconstrained|untimed|Warning)" $$@.log > $$@
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call stage_timing,$(stage))))
 
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/picture.tcl
 	STAGE_DEF=$(FLOW_BUILD)/$*.def PICTURE=$@ $(PICTURE) flow/picture.tcl 2>&1 | tee $(LOGS)/$*_picture.log
+
+# Equivalence of the layout netlist with the RTL
+equivalence: $(FLOW_BUILD)/final.v
+	$(EQUIVALENCE) $< $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
 
 # Own check of the floorplan and scan targets on the placed design
 check: $(FLOW_BUILD)/6_place.def $(FLOW_BUILD)/5_scan.def
@@ -99,16 +147,18 @@ check: $(FLOW_BUILD)/6_place.def $(FLOW_BUILD)/5_scan.def
 
 # Sign-off
 early: $(FLOW_BUILD)/6_place.def
-	$(SIGNOFF) run signoff/bucheon_ha.toml --early $< --out build/signoff-early
+	$(SIGNOFF) run -j $(THREADS) signoff/bucheon_ha.toml --early $< --out build/signoff-early
 
-signoff:
-	$(SIGNOFF) run signoff/bucheon_ha.toml --out build/signoff-full
+signoff: final gds check
+	$(SIGNOFF) run -j $(THREADS) signoff/bucheon_ha.toml --out build/signoff-full
 
 model:
 	$(MAKE) -C model
 
-ci: place check early
-	$(SIGNOFF) run signoff/bucheon_ha.toml --only lock,design,bench --out build/signoff-ci
+# Continuous integration: every check runs, and the last line counts them
+export SIGNOFF
+ci:
+	@scripts/ci.sh
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -50,6 +50,7 @@
     "files": [
       "tb/models/ha_macro_hooks_pkg.sv",
       "tb/ha_tb_pkg.sv",
+      "tb/ha_tb_model.sv",
       "tb/ha_tb_ahb_master.sv",
       "tb/ha_tb.sv"
     ],
@@ -69,7 +70,8 @@
       "+test=victims",
       "+test=writeback",
       "+test=banks"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": null,

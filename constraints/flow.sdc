@@ -16,3 +16,8 @@ source $constraints/budgets.sdc
 source $constraints/scan.sdc
 source $constraints/crossings.sdc
 source $constraints/derates.sdc
+
+# The BIST select registers change one cycle before the first and one after the last macro access, and
+# each mode holds them still, so their own paths get two cycles here as in neither mode are they timed.
+set_multicycle_path 2 -setup -from [get_cells {u_mbist.bist_sel* u_mbist.rf_bist_sel*}]
+set_multicycle_path 1 -hold -from [get_cells {u_mbist.bist_sel* u_mbist.rf_bist_sel*}]

@@ -49,20 +49,23 @@ export PLACE_DENSITY = 0.68
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 
-# Clock trees: timing from here on at the slow and the fast corner
+# Clock trees: timing from here on at the slow and the fast corner; ports that meet logic get a buffer
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export POST_CTS_CORNERS = SS FF
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CLOCK_MAX_SKEW = 20
 export CLOCK_MAX_SLEW = 60
-export SETUP_MARGIN = 0
+export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
 
 # Routing
 export ROUTE_ADJUST_LOW = 0.25
 export ROUTE_ADJUST_HIGH = 0.15
 export ROUTE_SETUP_LIMIT = -45
+export ROUTED_SETUP_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 3
 
-# Final: fill and the layout netlist
-export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Final: fillers of every flavour, and the layout netlist
+export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*

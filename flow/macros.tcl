@@ -37,11 +37,13 @@ proc place_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Macro widths and channels in whole sites, so that backs abut without overlap
+# Macro widths and channels in whole sites. Neighbouring pairs stand back to back one site further apart
+# than the rounding gives, because its 0.02 um gap breaks the M4 spacing of 0.024 um between their
+# obstructions.
 set site 0.054
 set sram [[ord::get_db] findMaster fakeram_256x128]
 set sram_drawn [expr {[$sram getWidth] / double($dbu)}]
-set sram_width [expr {ceil($sram_drawn / $site) * $site}]
+set sram_width [expr {(ceil($sram_drawn / $site) + 1) * $site}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set spare [expr {$core_right - $core_left - 16 * $sram_width}]
 set channel [expr {floor((min($::env(MACRO_CHANNEL_MAX), $spare / 8.0) - $sram_width + $sram_drawn) / $site) * $site}]
@@ -52,15 +54,18 @@ set row_width [expr {16 * $sram_width + 8 * $channel}]
 set west_gap [expr {$core_right - $core_left - $row_width}]
 puts "macros: [format %.3f [expr {$channel + $sram_width - $sram_drawn}]] um between pin edges, [format %.2f $west_gap] um left at the west end"
 
-# Banks 0 and 1 along the north edge, 2 and 3 along the south edge, west to east
+# Banks 0 and 1 along the north edge, 2 and 3 along the south edge, west to east.
+# Read data leaves at the foot of the pin edge, so the south row is mirrored top to bottom: in both rows
+# the read pins then face the band, and their wires don't run the length of the channel.
 set north_y [expr {floor(($core_top - $sram_height) / 0.048) * 0.048}]
 set south_y [expr {ceil($core_bottom / 0.048) * 0.048}]
-foreach {bank y} [list 0 $north_y 1 $north_y 2 $south_y 3 $south_y] {
+foreach {bank y tag_orientation sharer_orientation} [list 0 $north_y MY R0 1 $north_y MY R0 \
+    2 $south_y R180 MX 3 $south_y R180 MX] {
   foreach quad {0 1 2 3} {
     set pair [expr {($bank % 2) * 4 + $quad}]
     set x [expr {$core_right - $row_width + $pair * (2 * $sram_width + $channel)}]
-    place_at [dict get $filter_macros $bank $quad tag] $x $y MY
-    place_at [dict get $filter_macros $bank $quad sharer] [expr {$x + $sram_width + $channel}] $y R0
+    place_at [dict get $filter_macros $bank $quad tag] $x $y $tag_orientation
+    place_at [dict get $filter_macros $bank $quad sharer] [expr {$x + $sram_width + $channel}] $y $sharer_orientation
   }
 }
 

@@ -167,10 +167,11 @@ def main():
         problems.append("%d SRAMs and %d register files" % (len(srams), len(regfiles)))
     problems += ["%s is %s" % (name, item[1]) for name, item in macros.items() if item[1] not in ("FIXED", "FIRM")]
     channels = []
-    for row in (srams[:16], srams[16:]):
+    # The south row is mirrored top to bottom, so that read pins face the band in both rows
+    for row, orientations in ((srams[:16], ("S", "FS")), (srams[16:], ("FN", "N"))):
         row = sorted(row, key=lambda item: item[2])
         for index, item in enumerate(row):
-            if item[4] != ("FN" if index % 2 == 0 else "N"):
+            if item[4] != orientations[index % 2]:
                 problems.append("SRAM at x %.2f is %s" % (item[2], item[4]))
         for left, right in zip(row[0::2], row[1::2]):
             channels.append(right[2] - left[2] - sram_width)

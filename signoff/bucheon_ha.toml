@@ -94,7 +94,8 @@ reason = "four-phase acknowledges and the mesh reset state into the fabric domai
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.access_addr", "u_ahb_regs.access_write", "u_ahb_regs.access_wdata", "u_ahb_regs.config_hold"]
+from = ["u_ahb_regs.access_addr", "u_ahb_regs.access_write", "u_ahb_regs.access_wdata", "u_ahb_regs.config_hold",
+  "u_ahb_regs.config_fields"]
 reason = "held steady while their request is high; the mesh side loads them only after the synchronized request"
 
 [[crossing]]
