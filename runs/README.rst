@@ -13,7 +13,10 @@ run    stage       entries  WNS (ps)   TNS (ps)    hold (ps)  overflow    DRC   
 s1     synthesis   64       -725.6     -2,191,520  n/a        n/a         n/a       63,545     `001 <001_trial_synthesis.rst>`_
 s2     synthesis   20..32   see record see record  n/a        n/a         n/a       see record `001 <001_trial_synthesis.rst>`_
 p1     placement   64       -26.3      -3,352.7    -6.7       137 edges   n/a       61,879     `002 <002_first_placement.rst>`_
+r1     routed      21       +6.1       0           +21.0/+8.7 0           0         see rec.   `003 <003_first_route.rst>`_
 =====  ==========  =======  =========  ==========  =========  ==========  ========  =========  =======================
 
 Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
 is the number of global-route cell edges short of tracks in the congestion estimate after placement.
+
+For r1 the hold column gives SS and FF. Router DRC is the router's own count after detailed routing.
