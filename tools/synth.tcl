@@ -31,6 +31,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The BIST muxes stay in their wrappers, so that test logic is one level deep on every macro input
+set_keep_hierarchy -in_place ha_sram_256x128 ha_rf_64x64
+
 read_rtl -top $::env(DESIGN_TOP) -parameter TRACKER_ENTRIES=$::env(TRACKER_ENTRIES) {*}$::env(DESIGN_FILES)
 set_layout_estimate -no_port_buffers
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
