@@ -24,7 +24,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 
-.PHONY: synth floorplan place cts route final eco gds timing picture early check equivalence signoff model ci clean FORCE
+.PHONY: synth floorplan place cts route final eco gds timing picture early check handoff equivalence signoff model ci clean FORCE
 
 # Timed stages, each with its reports of the functional and BIST modes
 LAYOUT_STAGES := 6_place 7_cts 8_groute 9_route 10_final
@@ -125,7 +125,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py
 # Timing of a saved stage in the functional and BIST modes, at each corner of the stage
 report_env = $(if $(filter 6_place,$(1)),,$(POST_CTS))
 define stage_timing
-$(REPORTS)/$(1)_%.txt: $(FLOW_BUILD)/$(1).odb flow/report.tcl $(CONSTRAINTS)
+$(REPORTS)/$(1)_%.txt: $(FLOW_BUILD)/$(1).odb flow/report.tcl flow/clock_report.tcl $(CONSTRAINTS)
 	@mkdir -p $$(@D)
 	$(call report_env,$(1)) MODE=$$* STAGE=$(1) STAGE_IN=$$< $(LAYOUT) flow/report.tcl 2>&1 | tee $$@.log
 	@grep -E "^(mode|corner|clock|  |unconstrained|untimed|Warning)" $$@.log > $$@
@@ -136,6 +136,12 @@ $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/picture.tcl
 	STAGE_DEF=$(FLOW_BUILD)/$*.def PICTURE=$@ $(PICTURE) flow/picture.tcl 2>&1 | tee $(LOGS)/$*_picture.log
+
+# Hand-off: the pass-through pin order, checked for equal x on both edges
+handoff: $(FLOW_BUILD)/handoff/pin_order.csv
+$(FLOW_BUILD)/handoff/pin_order.csv: $(FLOW_BUILD)/final.def scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $< --out $@
 
 # Equivalence of the layout netlist with the RTL
 equivalence: $(FLOW_BUILD)/final.v

@@ -11,9 +11,9 @@ specification. R2-1 to R2-6 come from a second review of the plan, and PM-1
 from the protocol models. The model column names the Murphi model that checks
 the fixed rule and, in parentheses, its known-bad variants of the rule, which
 fail there as expected (see the document Protocol models, section Known-bad
-rules). Bench runs are named by their ``+test`` argument. None of them has
-run yet, so each is marked planned, and the results will go into the runs
-table.
+rules). Bench runs are named by their ``+test`` argument. Every run named
+here ends in BENCH PASS in the sign-off command's bench check (runs table,
+row r2), and the layout figures come from the routed runs listed there.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ table.
        every MemWr it sent are all in.
      - messages (variant 1)
      - ``+test=races`` with a dirty owner answering early,
-       memory answering late and the entry reused (planned).
+       memory answering late and the entry reused.
    * - DR-2
      - A fill takes as victim a way whose line has a live transaction. The
        back-invalidation reaches a requester that has no copy yet, and the
@@ -45,7 +45,7 @@ table.
        with all 16 held is replayed.
      - messages (variant 7), pipeline (variants 3 and 4)
      - ``+test=victims`` filling one set with live transactions and then
-       missing in it (planned).
+       missing in it.
    * - DR-3
      - Four data-in credits but one data register. Dirty victim data that
        waits for a data-out credit is overrun by the next flits.
@@ -55,7 +55,7 @@ table.
        leaves at once.
      - none
      - ``+test=credits`` with data-out credits withheld while dirty victims
-       and memory data arrive back to back (planned).
+       and memory data arrive back to back.
    * - DR-4
      - An uncorrectable or stuck ECC error cancels and replays a lookup
        forever, and the tracker fills up.
@@ -66,7 +66,7 @@ table.
        is never matched or chosen.
      - none, the models leave out ECC
      - ``+test=ecc`` with single, double and stuck errors in tag and sharer
-       ways, checking progress and the error log (planned).
+       ways, checking progress and the error log.
    * - DR-5
      - An AHB-Lite transfer in the first cycle after fabric reset is lost,
        because the slave sat behind a reset synchronizer.
@@ -75,7 +75,7 @@ table.
        synchronous reset.
      - none
      - ``+test=reset_fab`` with a write and a read in the first cycle after
-       the reset (planned).
+       the reset.
    * - DR-6
      - CompData leaves when MemData and all responses are in but before the
        dirty data that a response announced, so the requester gets stale
@@ -85,7 +85,7 @@ table.
        data is written.
      - messages (variant 3)
      - ``+test=races`` with SnpData after MemData although its SnpResp came
-       first (planned).
+       first.
    * - DR-7
      - Eight BI entries cannot keep up once victims are dirty and MemWrAck
        takes tens of cycles.
@@ -93,7 +93,7 @@ table.
      - 16 BI entries. The bench memory acknowledges writes after 32 cycles
        and the workload makes half the exclusive victims dirty.
      - none
-     - ``+test=workload``, throughput figure and BI occupancy (planned).
+     - ``+test=workload``, throughput figure and BI occupancy.
    * - DR-8
      - A bank that holds its port from R2 to R6 takes a lookup every 5
        cycles, so four banks give 0.8 lookups a cycle against one.
@@ -102,8 +102,7 @@ table.
        R5. A bank takes a lookup every second cycle and the filter one a
        cycle.
      - pipeline
-     - ``+test=banks`` with back-to-back lookups to alternating banks
-       (planned). Placed R3 timing at SS.
+     - ``+test=banks`` with back-to-back lookups to alternating banks. Placed R3 timing at SS.
    * - DR-9
      - Pass-through flops were placed both next to their pins and in one row
        at mid-height. 1,152 SDFHx1 need about 1,555 um of row, so neither
@@ -123,7 +122,7 @@ table.
      - The arbiter launches into a bank in cycle c only if that bank took no
        lookup in c-1 and none in c-3.
      - pipeline (variant 1)
-     - ``+test=banks`` with back-to-back lookups to one bank (planned).
+     - ``+test=banks`` with back-to-back lookups to one bank.
    * - DR-11
      - A read whose lookup is cancelled by an ECC error has sent MemRd but
        does not know its way. Another fill into that set (the corrected
@@ -137,7 +136,7 @@ table.
        ``LK_REPLAY`` and is relaunched as a corrected replay too.
      - none, the models leave out ECC
      - ``+test=ecc`` with an error in a set that has a live read and a miss
-       waiting for a victim (planned).
+       waiting for a victim.
    * - R2-1
      - A read of V is in R1 while an older lookup in R3 picks V as victim.
        The read's MemRd leaves although its lookup is replayed for the busy
@@ -149,7 +148,7 @@ table.
        finally launched.
      - pipeline (variant 2)
      - ``+test=victims`` with a read of the victim line in the cycles around
-       the evicting lookup (planned).
+       the evicting lookup.
    * - R2-2
      - The owner's SnpResp comes after MemData. CompData leaves with stale
        data, CompAck frees the entry, and the late SnpResp and SnpData land
@@ -158,7 +157,7 @@ table.
      - CompData or Comp leaves, and the entry frees, only when every
        expected SnpResp and every announced SnpData is in.
      - messages (variant 2)
-     - ``+test=races`` with snoop responses delayed past MemData (planned).
+     - ``+test=races`` with snoop responses delayed past MemData.
    * - R2-3
      - RdUnique takes a dirty line from its owner with SnpInv. The new owner
        does not write it and evicts it as clean, and memory keeps the old
@@ -168,7 +167,7 @@ table.
        as for SnpShared, and the entry waits for MemWrAck.
      - messages (variant 4)
      - ``+test=writeback`` with RdUnique from a dirty owner, Evict by the new
-       owner and a read afterwards (planned).
+       owner and a read afterwards.
    * - R2-4
      - Two sharers send CleanUnique. The second is woken after it was
        invalidated, gets Comp without data and has no copy, and the first
@@ -177,7 +176,7 @@ table.
      - CleanUnique is served as RdUnique with CompData unless exact pointers
        list the requester. Cores accept Comp or CompData.
      - messages (variant 6)
-     - ``+test=races`` with two CleanUnique to one shared line (planned).
+     - ``+test=races`` with two CleanUnique to one shared line.
    * - R2-5
      - An old WriteBack is looked up after the line went through a new owner
        to five sharers. The coarse vector bit covers the writer, so its stale
@@ -186,8 +185,7 @@ table.
      - WbData is written only when the filter holds the writer as exclusive
        owner by pointer. Otherwise it is acknowledged and dropped.
      - none, variant 5 needs a third core
-     - ``+test=writeback`` with a delayed WriteBack and five sharers
-       (planned).
+     - ``+test=writeback`` with a delayed WriteBack and five sharers.
    * - R2-6
      - The mesh stop leaves reset cycles before the slice and returns its
        credits while the slice's counters are still held in reset, so
@@ -196,8 +194,7 @@ table.
      - The mesh stop returns its first credits only after it has seen the
        slice's first credit.
      - none, the models leave out credits
-     - ``+test=credits`` and ``+test=reset_mesh`` with both release orders
-       (planned).
+     - ``+test=credits`` and ``+test=reset_mesh`` with both release orders.
    * - PM-1
      - A BI entry frees at MemWrAck. A dirty victim's SnpData, and so its
        MemWr and MemWrAck, arrive before its SnpResp, which then lands on a
@@ -207,4 +204,4 @@ table.
        data was announced, the MemWrAck of its MemWr is in.
      - messages (variant 8)
      - ``+test=victims`` with a dirty victim whose SnpData, MemWr and
-       MemWrAck come before its SnpResp (planned).
+       MemWrAck come before its SnpResp.

@@ -33,9 +33,11 @@ Pass-through alignment
 
 Bit i of ``vl_sb_in`` (north) and bit i of ``vl_sb_out`` (south) are at the
 same x, and so are bit i of ``vl_nb_out`` (north) and bit i of ``vl_nb_in``
-(south). The southbound bit and the northbound bit with the same index also
-share that x, on M5 and M7 respectively. The planned pitch is 0.576 um,
-starting at the same x0 on both edges. Connecting ``vl_sb_out`` of one tile
+(south). Southbound bits are on M5 and northbound bits on M7, and northbound
+bit i stands 0.244 to 0.340 um east of southbound bit i. The bits are spread evenly
+along the edge and put on the layer's tracks, so the step is 0.576 um with a
+wider one (0.624 um on M5, 0.640 um on M7) every five to eight bits. Bit 0 is
+the westmost. Connecting ``vl_sb_out`` of one tile
 to ``vl_sb_in`` of the tile below, and ``vl_nb_out`` to ``vl_nb_in`` of the
 tile above, is then done by abutment. The pin order file written from the
 routed design gives each bit's x and layer and is the reference. Each

@@ -1,4 +1,4 @@
-# Clock arrival at the registers, the port registers and the SRAMs, by clock
+# Rising-edge clock arrival at the registers, the port registers and the SRAMs, by clock
 
 # Registers next to a port, through buffers and inverters
 proc repeater {inst} {
@@ -52,7 +52,7 @@ proc port_register_pins {patterns} {
 proc arrival_summary {label pins {mean ""}} {
   set times {}
   foreach pin $pins {
-    set time [get_property $pin arrival_max]
+    set time [get_property $pin arrival_max_rise]
     if {$time ne "" && $time ne "INF" && $time ne "-INF"} {
       lappend times $time
     }

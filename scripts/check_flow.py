@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Hold the last stage of the layout flow to its bars: slack in every mode and corner, untimed
-endpoints, constraints that match nothing, router DRC markers, unrouted nets, unconnected supply pins and
+endpoints, constraints that match nothing, port registers far from the mean clock arrival, router DRC markers, unrouted nets, unconnected supply pins and
 loose macros. A miss passes only where signoff/pending lists its key."""
 
 import argparse
@@ -10,6 +10,9 @@ import sys
 
 STAGES = ["10_final", "9_route", "8_groute", "7_cts", "6_place"]
 MODES = ["func", "mbist"]
+
+# Port registers (ms_ and vl_) from the mean mesh_clk arrival, at most
+PORT_SKEW_PS = 30.0
 
 
 def read_pending(path):
@@ -59,6 +62,18 @@ def main():
             for key, value in (("flow_setup", float(setup)), ("flow_hold", float(hold))):
                 if worst[key] is None or value < worst[key][0]:
                     worst[key] = (value, "%s %s" % (mode, corner))
+        # Port registers near the mean clock arrival, and the tree's insertion delay
+        if stage != "6_place":
+            arrivals = re.search(r"^  registers +(\d+) pins +mean +(\S+)", text, re.M)
+            ports = re.search(r"^  port registers +(\d+) pins .* off mean +(\S+)$", text, re.M)
+            if arrivals is None or ports is None:
+                unreadable.append("clock arrivals in " + path)
+            else:
+                print("flow: %s %s mesh_clk insertion delay %s ps (mean of %s registers), port registers "
+                      "within %s ps of it" % (stage, mode, arrivals.group(2), arrivals.group(1), ports.group(2)))
+                if float(ports.group(2)) > PORT_SKEW_PS:
+                    misses.append(("flow_port_skew", "port registers %s ps off the mean arrival in %s"
+                                   % (ports.group(2), mode)))
         count = re.search(r"^unconstrained endpoints: (\d+)$", text, re.M)
         if count is None:
             unreadable.append(path)
