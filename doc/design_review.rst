@@ -13,7 +13,7 @@ the fixed rule and, in parentheses, its known-bad variants of the rule, which
 fail there as expected (see the document Protocol models, section Known-bad
 rules). Bench runs are named by their ``+test`` argument. Every run named
 here ends in BENCH PASS in the sign-off command's bench check (runs table,
-row r2), and the layout figures come from the routed runs listed there.
+row b1), and the layout figures come from the routed runs listed there.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,17 @@
 include = "signoff/bucheon_ha.limits.toml"
 design = "design.json"
+# The timing audit asks for each of the 3,807 ports' paths alone, about a second each on the routed
+# design, before and after the exceptions: over two hours a mode, against a one-hour time-out
+patience = 4
+
+# Layout build folder; another build is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth/bucheon_ha.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/bucheon_ha.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
