@@ -10,6 +10,7 @@ from collections import defaultdict
 
 SCAN_CHAINS = 24
 CHAIN_LIMIT = 700
+CHAIN_BALANCE = 2
 SLVT_SHARE = 0.25
 TARGET_UTILIZATION = 62.0
 TARGET_ASPECT = 1.25
@@ -267,8 +268,10 @@ def main():
     checks.report("SLVT share", slvt <= SLVT_SHARE * len(logic),
                   "%d of %d cells (%.1f%%)" % (slvt, len(logic), 100.0 * slvt / max(1, len(logic))))
 
-    # Scan chains, traced back from each SI pin through buffers and inverters to a flop or a scan_in port
+    # Scan chains, traced back from each SI pin through buffers, inverters and lockup latches to a flop
+    # or a scan_in port
     scan_flops = {name for name, item in design.components.items() if item[0].startswith("SDFH")}
+    latches = {name for name, item in design.components.items() if item[0].startswith(("DLL", "DHL"))}
     driver_of = {}
     input_of = {}
     si_net = {}
@@ -279,30 +282,35 @@ def main():
                     driver_of[net] = ("PIN", pin)
             elif pin in ("QN", "Q", "Y"):
                 driver_of[net] = (instance, pin)
-            elif pin == "A":
+            elif pin == "A" or (pin == "D" and instance in latches):
                 input_of[instance] = net
             elif pin == "SI":
                 si_net[instance] = net
 
     def source(net):
+        passed = []
         for _ in range(1000):
             driver = driver_of.get(net)
             if not driver:
-                return None
+                return None, passed
             instance, pin = driver
             if instance == "PIN" or pin == "QN":
-                return pin if instance == "PIN" else instance
+                return (pin if instance == "PIN" else instance), passed
             master = design.components[instance][0]
-            if not master.startswith(("BUF", "INV", "CKINV", "HB")) or instance not in input_of:
-                return None
+            if not master.startswith(("BUF", "INV", "CKINV", "HB", "DLL", "DHL")) or instance not in input_of:
+                return None, passed
+            if instance in latches:
+                passed.append(instance)
             net = input_of[instance]
-        return None
+        return None, passed
 
     flop_after = {}
+    lockups = set()
     for flop, net in si_net.items():
-        start = source(net)
+        start, passed = source(net)
         if start:
             flop_after[start] = flop
+            lockups.update(passed)
     lengths = []
     for chain in range(SCAN_CHAINS):
         here = "scan_in[%d]" % chain
@@ -318,9 +326,12 @@ def main():
         checks.report("scan chains", False, "not stitched; %d scan flops against %d x %d" % (
             len(scan_flops), SCAN_CHAINS, CHAIN_LIMIT))
     else:
-        checks.report("scan chains", max(lengths) <= CHAIN_LIMIT and stitched == len(scan_flops),
-                      "%d chains, %d to %d flops, %d of %d scan flops stitched" % (
-                          sum(1 for length in lengths if length), min(lengths), max(lengths), stitched, len(scan_flops)))
+        checks.report("scan chains", min(lengths) > 0 and max(lengths) <= CHAIN_LIMIT
+                      and max(lengths) - min(lengths) <= CHAIN_BALANCE and stitched == len(scan_flops),
+                      "%d chains, %d to %d flops (at most %d, at most %d apart), %d of %d scan flops stitched, "
+                      "%d lockup latches" % (
+                          sum(1 for length in lengths if length), min(lengths), max(lengths), CHAIN_LIMIT,
+                          CHAIN_BALANCE, stitched, len(scan_flops), len(lockups)))
 
     print("%d of the checks failed" % checks.failed if checks.failed else "all checks passed")
     return 1 if checks.failed else 0

@@ -84,6 +84,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes between the mesh and fabric clock trees, each holding the launching flop's bit for half a shift period"
+
 [[crossing]]
 scheme = "reset"
 from = ["mesh_rst_n"]

@@ -142,7 +142,7 @@ def next_stops(netlist, net, scan_outputs):
             elif pin == "A" and INVERTER.match(cell):
                 step = (pins.get("Y"), 1, latches)
             elif pin == "D" and LATCH.match(cell):
-                step = (pins.get("Q"), 0, latches + (name,))
+                step = (pins.get("Q"), 0, latches + ((name, inversions),))
             if step and step[0] and step[0] not in seen:
                 seen.add(step[0])
                 queue.append((step[0], inversions + step[1], hops + 1, step[2]))
@@ -160,7 +160,7 @@ def trace(netlist, count):
     chains = []
     visited = {}
     for index in range(count):
-        chain = {"index": index, "flops": [], "links": [], "end": None, "errors": []}
+        chain = {"index": index, "flops": [], "links": [], "parities": [], "end": None, "errors": []}
         chains.append(chain)
         port = f"scan_in[{index}]"
         if port not in netlist.ports["input"]:
@@ -179,6 +179,7 @@ def trace(netlist, count):
                 chain["errors"].append(f"forks after {chain['flops'][-1] if chain['flops'] else port}: {names}")
                 break
             kind, target, path_inversions, latches = stops[0]
+            latches = tuple((name, inversions + at) for name, at in latches)
             inversions += path_inversions
             if kind == "port":
                 chain["end"] = target
@@ -195,12 +196,43 @@ def trace(netlist, count):
             pins = netlist.pins[target]
             output = "QN" if "QN" in pins else "Q"
             inversions += 1 if output == "QN" else 0
+            chain["parities"].append(inversions)
             net = pins.get(output)
             if net is None:
                 chain["errors"].append(f"{target} has no output net")
                 break
         chain["inversions"] = inversions
     return chains, scan_flops, visited
+
+
+def first_stage(name):
+    return bool(FIRST_SYNC_STAGE.search(name) or (SYNC_INSTANCE.search(name) and "stage1" in name))
+
+
+def judge_latches(netlist, chain, position):
+    """Lockup latches ahead of flop POSITION (or of scan_out after the last flop): one at each change of
+    clock, transparent while the launching clock is low and clocked by it, and none elsewhere."""
+    errors = []
+    flops, domains, latches = chain["flops"], chain["domains"], chain["links"][position]
+    launching = domains[position - 1] if position > 0 else None
+    receiving = domains[position] if position < len(flops) else None
+    if launching and receiving and launching != receiving and not latches:
+        errors.append(f"passes from {launching} to {receiving} at {flops[position]} without a lockup latch")
+    if latches and (launching is None or receiving is None or launching == receiving):
+        errors.append(f"lockup latch {latches[0][0]} where the chain does not change clock")
+    if len(latches) > 1:
+        errors.append(f"{len(latches)} latches in a row ahead of "
+                      f"{flops[position] if receiving else 'scan_out'}")
+    for name, _ in latches:
+        if not netlist.cells[name].startswith("DLL"):
+            errors.append(f"lockup latch {name} ({netlist.cells[name]}) is transparent while its clock is "
+                          f"high, so it does not hold the launching flop's bit")
+        root = netlist.clock_root(netlist.pins[name].get("CLK", ""))
+        if launching and root != launching:
+            errors.append(f"lockup latch {name} is clocked by {root}, not by the launching {launching}")
+    if latches and position > 0 and first_stage(flops[position - 1]):
+        errors.append(f"a synchronizer's first stage, {flops[position - 1]}, drives lockup latch {latches[0][0]}")
+    return errors
 
 
 def judge(netlist, chains, scan_flops, visited, limit, balance):
@@ -213,15 +245,10 @@ def judge(netlist, chains, scan_flops, visited, limit, balance):
             if root is None:
                 chain["errors"].append(f"{flop}: its clock reaches no clock port")
         chain["domains"] = domains
-        for position in range(1, len(domains)):
-            if domains[position] != domains[position - 1] and not chain["links"][position]:
-                chain["errors"].append(
-                    f"passes from {domains[position - 1]} to {domains[position]} at "
-                    f"{chain['flops'][position]} without a lockup latch")
-        if chain["flops"]:
-            last = chain["flops"][-1]
-            if FIRST_SYNC_STAGE.search(last) or (SYNC_INSTANCE.search(last) and "stage1" in last):
-                chain["errors"].append(f"ends on a synchronizer's first stage, {last}")
+        for position in range(len(chain["links"])):
+            chain["errors"] += judge_latches(netlist, chain, position)
+        if chain["flops"] and first_stage(chain["flops"][-1]):
+            chain["errors"].append(f"ends on a synchronizer's first stage, {chain['flops'][-1]}")
         if len(chain["flops"]) > limit:
             chain["errors"].append(f"{len(chain['flops'])} flops, over the limit of {limit}")
         failures += [f"chain {chain['index']}: {error}" for error in chain["errors"]]
@@ -237,15 +264,57 @@ def judge(netlist, chains, scan_flops, visited, limit, balance):
     return failures
 
 
-def write_include(path, chains, netlist_path, limit):
+def reference(name, pin):
+    """Hierarchical reference to a pin of an instance of the netlist's top, as seen from the testbench."""
+    if re.fullmatch(r"[A-Za-z_]\w*", name):
+        return f"dut.{name}.{pin}"
+    return f"dut.\\{name} .{pin}"
+
+
+def elements(netlist, chains):
+    """Every flop and lockup latch of the traced chains, with the flop whose bit it holds at the end of a
+    shift and the parity of its output against the bit that entered at scan_in."""
+    found = []
+    for chain in chains:
+        if chain["end"] is None:
+            continue
+        for position, flop in enumerate(chain["flops"]):
+            for name, parity in chain["links"][position]:
+                found.append((chain["index"], position, parity % 2, name, "Q"))
+            output = "QN" if "QN" in netlist.pins[flop] else "Q"
+            found.append((chain["index"], position, chain["parities"][position] % 2, flop, output))
+    return found
+
+
+def write_include(path, chains, found, netlist_path, limit):
     lengths = ", ".join(str(len(chain["flops"]) if chain["end"] is not None else 0) for chain in chains)
     inversions = ", ".join(str(chain["inversions"] % 2) for chain in chains)
+    count = max(1, len(found))
+    rows = found or [(0, 0, 0, "", "")]
     with open(path, "w") as handle:
         handle.write(f"// Generated by scripts/scan_shift/chains.py from {netlist_path}\n")
         handle.write(f"localparam int CHAINS = {len(chains)};\n")
         handle.write(f"localparam int CHAIN_LIMIT = {limit};\n")
         handle.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n")
         handle.write(f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{inversions}}};\n")
+        handle.write(f"localparam int ELEMENTS = {count};\n")
+        for title, column, kind in (("ELEMENT_CHAIN", 0, "int"), ("ELEMENT_POSITION", 1, "int"),
+                                    ("ELEMENT_PARITY", 2, "bit")):
+            values = ", ".join(str(row[column]) for row in rows)
+            handle.write(f"localparam {kind} {title} [ELEMENTS] = '{{{values}}};\n")
+        names = ", ".join('"%s"' % row[3].replace("\\", "\\\\") for row in rows)
+        handle.write(f"localparam string ELEMENT_NAME [ELEMENTS] = '{{{names}}};\n")
+
+
+def write_reader(path, found, netlist_path):
+    with open(path, "w") as handle:
+        handle.write(f"// Generated by scripts/scan_shift/chains.py from {netlist_path}\n")
+        handle.write("task automatic read_elements();\n")
+        for index, (_, _, _, name, pin) in enumerate(found):
+            handle.write(f"  element_value[{index}] = {reference(name, pin)};\n")
+        if not found:
+            handle.write("  element_value[0] = 1'b0;\n")
+        handle.write("endtask\n")
 
 
 def main():
@@ -253,8 +322,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--limit", type=int, required=True, help="most flops a chain may hold")
-    parser.add_argument("--balance", type=int, default=4, help="largest difference of chain lengths")
+    parser.add_argument("--balance", type=int, default=2, help="largest difference of chain lengths")
     parser.add_argument("--include", help="SystemVerilog include with the lengths, for the testbench")
+    parser.add_argument("--reader", help="SystemVerilog include that reads every flop and latch of the chains")
     parser.add_argument("--list", help="file to receive every chain's flops in shift order")
     args = parser.parse_args()
 
@@ -268,15 +338,20 @@ def main():
     failures = judge(netlist, chains, scan_flops, visited, args.limit, args.balance)
 
     print(f"{'chain':>5}  {'flops':>5}  {'latches':>7}  {'inverts':>7}  clocks")
+    total_latches = 0
     for chain in chains:
         clocks = sorted({domain or "none" for domain in chain["domains"]})
         latches = sum(len(link) for link in chain["links"])
+        total_latches += latches
         print(f"{chain['index']:>5}  {len(chain['flops']):>5}  {latches:>7}  "
               f"{'yes' if chain['inversions'] % 2 else 'no':>7}  {' '.join(clocks)}")
-    print(f"scan flops: {len(scan_flops)}, on chains: {len(visited)}")
+    print(f"scan flops: {len(scan_flops)}, on chains: {len(visited)}, lockup latches: {total_latches}")
 
+    found = elements(netlist, chains)
     if args.include:
-        write_include(args.include, chains, args.netlist, args.limit)
+        write_include(args.include, chains, found, args.netlist, args.limit)
+    if args.reader:
+        write_reader(args.reader, found, args.netlist)
     if args.list:
         with open(args.list, "w") as handle:
             handle.write(f"# Generated by scripts/scan_shift/chains.py from {args.netlist}\n")

@@ -53,10 +53,12 @@ case $design in
 esac
 
 # Chains by tracing
+rm -f "$work/scan_chains.svh" "$work/scan_elements.svh"
 python3 "$here/chains.py" "$netlist" --chains "$chains" --limit "$limit" \
-  ${SCAN_BALANCE:+--balance "$SCAN_BALANCE"} --include "$work/scan_chains.svh" --list "$work/chains.txt"
+  ${SCAN_BALANCE:+--balance "$SCAN_BALANCE"} --include "$work/scan_chains.svh" \
+  --reader "$work/scan_elements.svh" --list "$work/chains.txt"
 trace_status=$?
-if [ $trace_status -gt 1 ] || [ ! -f "$work/scan_chains.svh" ]; then
+if [ $trace_status -gt 1 ] || [ ! -f "$work/scan_chains.svh" ] || [ ! -f "$work/scan_elements.svh" ]; then
   echo "scan shift: FAIL, the chains could not be traced"
   exit 1
 fi

@@ -1,4 +1,4 @@
-// Scan shift through every chain of the gate-level netlist
+// Scan shift through every chain of the gate-level netlist, once with each clock tree late
 `timescale 1ns/10ps
 
 module scan_shift_tb;
@@ -6,6 +6,10 @@ module scan_shift_tb;
 
   localparam real PERIOD = 5.0;
   localparam int MARGIN = 64;
+
+  // A lockup latch holds its bit for half a period, so each run delays one clock by a quarter period:
+  // far more than a flop's clock-to-output delay, which a crossing without a working latch then loses.
+  localparam real SKEW = PERIOD / 4;
 
   // A chain that could not be traced has length 0, and the shift then runs to the limit so that its
   // real length can still be found.
@@ -29,12 +33,12 @@ module scan_shift_tb;
 
   bit pattern [CHAINS][CYCLES + 1];
   logic observed [CHAINS][CYCLES + 1];
+  logic element_value [ELEMENTS];
+  int unsigned state;
 
-  // Both clocks in phase at the shift period
-  always #(PERIOD / 2) mesh_clk = ~mesh_clk;
-  always #(PERIOD / 2) fab_clk = ~fab_clk;
+  `include "scan_elements.svh"
 
-  // Functional inputs idle, resets inactive
+  // Functional inputs idle, resets inactive, shift enabled
   bucheon_ha dut (
     .mesh_clk(mesh_clk),
     .mesh_rst_n(1'b1),
@@ -112,15 +116,10 @@ module scan_shift_tb;
     return "no chain length fits the output";
   endfunction
 
-  initial begin
-    int unsigned state;
-    int failed;
-
-    if (!$value$plusargs("seed=%d", state)) begin
-      state = 32'h5ca1_ab1e;
-    end
-
-    // Pseudo-random bits, a different stream for each chain
+  // One shift of CYCLES + 1 bits into every chain. Each sample is taken just before the next bit goes
+  // in, and each clock rises half a period plus its delay later. Both clocks stay high after their last
+  // edge, so every lockup latch holds the bit that its next flop has just taken.
+  task automatic shift(real mesh_delay, real fab_delay);
     for (int cycle = 0; cycle <= CYCLES; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         state ^= state << 13;
@@ -129,39 +128,100 @@ module scan_shift_tb;
         pattern[chain][cycle] = state[16];
       end
     end
-
-    // Shift: each sample is taken just before the next bit goes in, half a period after the edge
-    for (int cycle = 0; cycle <= CYCLES; cycle++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        observed[chain][cycle] = scan_out[chain];
-        scan_in[chain] = pattern[chain][cycle];
+    mesh_clk = 1'b0;
+    fab_clk = 1'b0;
+    fork
+      for (int cycle = 0; cycle <= CYCLES; cycle++) begin
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          observed[chain][cycle] = scan_out[chain];
+          scan_in[chain] = pattern[chain][cycle];
+        end
+        #(PERIOD);
       end
-      #(PERIOD);
-    end
+      begin
+        #(PERIOD / 2 + mesh_delay);
+        for (int rise = 0; rise <= CYCLES; rise++) begin
+          mesh_clk = 1'b1;
+          #(PERIOD / 2);
+          if (rise < CYCLES) begin
+            mesh_clk = 1'b0;
+            #(PERIOD / 2);
+          end
+        end
+      end
+      begin
+        #(PERIOD / 2 + fab_delay);
+        for (int rise = 0; rise <= CYCLES; rise++) begin
+          fab_clk = 1'b1;
+          #(PERIOD / 2);
+          if (rise < CYCLES) begin
+            fab_clk = 1'b0;
+            #(PERIOD / 2);
+          end
+        end
+      end
+    join
+  endtask
 
-    failed = 0;
+  // Length and polarity from scan_out, then the bit held by every flop and lockup latch
+  function automatic int judge(string run);
+    int failed = 0;
+    int wrong [CHAINS];
+    string first_wrong [CHAINS];
+    for (int element = 0; element < ELEMENTS; element++) begin
+      automatic int chain = ELEMENT_CHAIN[element];
+      automatic logic value = pattern[chain][CYCLES - ELEMENT_POSITION[element]] ^ ELEMENT_PARITY[element];
+      if (CHAIN_LENGTH[chain] != 0 && element_value[element] !== value) begin
+        if (wrong[chain] == 0) begin
+          first_wrong[chain] = ELEMENT_NAME[element];
+        end
+        wrong[chain]++;
+      end
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int length = CHAIN_LENGTH[chain];
       automatic int errors = 0;
       if (length == 0) begin
-        $display("chain %2d  length unknown  FAIL: %s", chain, diagnosis(chain));
+        $display("chain %2d  %s  length unknown  FAIL: %s", chain, run, diagnosis(chain));
         failed++;
         continue;
       end
       errors = mismatches(chain, length, CHAIN_INVERTS[chain]);
-      if (errors == 0) begin
-        $display("chain %2d  length %3d  %0d bits  PASS", chain, length, CYCLES + 1 - length);
+      if (errors == 0 && wrong[chain] == 0) begin
+        $display("chain %2d  %s  length %3d  %0d bits out, every flop and latch holds its bit  PASS", chain,
+                 run, length, CYCLES + 1 - length);
+      end else if (errors == 0) begin
+        $display("chain %2d  %s  length %3d  FAIL: %0d flops or latches hold a wrong bit, the first %s", chain,
+                 run, length, wrong[chain], first_wrong[chain]);
+        failed++;
       end else begin
-        $display("chain %2d  length %3d  FAIL: %0d of %0d bits wrong, %s", chain, length, errors,
+        $display("chain %2d  %s  length %3d  FAIL: %0d of %0d bits out wrong, %s", chain, run, length, errors,
                  CYCLES + 1 - length, diagnosis(chain));
         failed++;
       end
     end
+    return failed;
+  endfunction
+
+  initial begin
+    int failed;
+
+    if (!$value$plusargs("seed=%d", state)) begin
+      state = 32'h5ca1_ab1e;
+    end
+
+    failed = 0;
+    shift(0.0, SKEW);
+    read_elements();
+    failed += judge("fab_clk late ");
+    shift(SKEW, 0.0);
+    read_elements();
+    failed += judge("mesh_clk late");
 
     if (failed == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles", CHAINS, CYCLES);
+      $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles with each clock late", CHAINS, CYCLES);
     end else begin
-      $display("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
+      $display("SCAN SHIFT FAIL: %0d of %0d chain runs", failed, 2 * CHAINS);
     end
     $finish;
   end

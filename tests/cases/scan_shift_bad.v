@@ -1,7 +1,8 @@
-// Netlist case for scripts/scan_shift: 24 chains of three flops with four faults. Chain 5 is cut
+// Netlist case for scripts/scan_shift: 24 chains of three flops with five faults. Chain 5 is cut
 // (a scan input left on scan_en). Chains 0 and 9 have swapped a fab_clk and a mesh_clk flop, and only
 // one of their four clock changes has a lockup latch. Chain 12 is clocked by a gate whose test enable
-// is tied low, and chain 17 ends on a synchronizer's first stage.
+// is tied low, and chain 17 ends on a synchronizer's first stage. Chain 21 passes to fab_clk and back
+// through two lockup latches, but the first is clocked by the capturing fab_clk.
 module bucheon_ha (mesh_clk, mesh_rst_n, fab_clk, fab_rst_n, ms_req_valid, ms_req_flit, ms_snp_credit, ms_rsp_in_valid, ms_rsp_in_flit, ms_rsp_out_credit, ms_dat_in_valid, ms_dat_in_flit, ms_dat_out_credit, vl_sb_in, vl_nb_in, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hburst, ahb_hprot, ahb_hwdata, ahb_hready, scan_en, scan_in, ms_req_credit, ms_snp_valid, ms_snp_flit, ms_rsp_in_credit, ms_rsp_out_valid, ms_rsp_out_flit, ms_dat_in_credit, ms_dat_out_valid, ms_dat_out_flit, vl_sb_out, vl_nb_out, ahb_hrdata, ahb_hreadyout, ahb_hresp, scan_out);
   input mesh_clk;
   input mesh_rst_n;
@@ -45,7 +46,7 @@ module bucheon_ha (mesh_clk, mesh_rst_n, fab_clk, fab_rst_n, ms_req_valid, ms_re
   output ahb_hresp;
   output [23:0] scan_out;
 
-  wire low, gated_clk, scan_enable, chain3_input_n, chain3_input, chain9_lockup_q;
+  wire low, gated_clk, scan_enable, chain3_input_n, chain3_input, chain9_lockup_q, chain21_lockup_q0, chain21_lockup_q1;
 
   TIELOx1_ASAP7_75t_L tie_low (.L(low));
   BUFx4_ASAP7_75t_R scan_enable_buffer (.A(scan_en), .Y(scan_enable));
@@ -182,8 +183,10 @@ module bucheon_ha (mesh_clk, mesh_rst_n, fab_clk, fab_rst_n, ms_req_valid, ms_re
 
   // chain 21
   SDFHx1_ASAP7_75t_R \u_passthru.sb_out[63]$_DFF_P_ (.CLK(mesh_clk), .D(low), .SE(scan_enable), .SI(scan_in[21]), .QN(chain21_q0));
-  SDFHx1_ASAP7_75t_R \u_passthru.sb_out[64]$_DFF_P_ (.CLK(mesh_clk), .D(low), .SE(scan_enable), .SI(chain21_q0), .QN(chain21_q1));
-  SDFHx1_ASAP7_75t_R \u_passthru.sb_out[65]$_DFF_P_ (.CLK(mesh_clk), .D(low), .SE(scan_enable), .SI(chain21_q1), .QN(chain21_q2));
+  DLLx1_ASAP7_75t_R chain21_lockup0 (.CLK(fab_clk), .D(chain21_q0), .Q(chain21_lockup_q0));
+  SDFHx1_ASAP7_75t_R \u_ahb_regs.data_addr[3]$_DFFE_PP_ (.CLK(fab_clk), .D(low), .SE(scan_enable), .SI(chain21_lockup_q0), .QN(chain21_q1));
+  DLLx1_ASAP7_75t_R chain21_lockup1 (.CLK(fab_clk), .D(chain21_q1), .Q(chain21_lockup_q1));
+  SDFHx1_ASAP7_75t_R \u_passthru.sb_out[65]$_DFF_P_ (.CLK(mesh_clk), .D(low), .SE(scan_enable), .SI(chain21_lockup_q1), .QN(chain21_q2));
   assign scan_out[21] = chain21_q2;
 
   // chain 22
