@@ -24,11 +24,11 @@ STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 
-.PHONY: synth floorplan place cts route final eco gds timing picture early check handoff equivalence signoff model ci clean FORCE
+.PHONY: synth floorplan place cts route final eco gds timing picture early check handoff equivalence signoff own check_final scan_shift test_logic reset_x model ci clean FORCE
 
-# Timed stages, each with its reports of the functional and BIST modes
+# Timed stages, each with its reports of the functional, BIST and shift modes
 LAYOUT_STAGES := 6_place 7_cts 8_groute 9_route 10_final
-stage_reports = $(foreach mode,func mbist,$(REPORTS)/$(1)_$(mode).txt)
+stage_reports = $(foreach mode,func mbist shift,$(REPORTS)/$(1)_$(mode).txt)
 
 synth: $(FLOW_BUILD)/synth/bucheon_ha.v
 floorplan: $(FLOW_BUILD)/5_scan.odb
@@ -155,8 +155,27 @@ check: $(FLOW_BUILD)/6_place.def $(FLOW_BUILD)/5_scan.def
 early: $(FLOW_BUILD)/6_place.def
 	$(SIGNOFF) run -j $(THREADS) signoff/bucheon_ha.toml --early $< --out build/signoff-early
 
-signoff: final gds check
-	$(SIGNOFF) run -j $(THREADS) signoff/bucheon_ha.toml --out build/signoff-full
+# The whole sign-off, then the project's own checks of the same layout; any failure fails the target
+signoff: final gds
+	@status=0; \
+	$(SIGNOFF) run -j $(THREADS) signoff/bucheon_ha.toml --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory -k own || status=1; \
+	exit $$status
+
+# Own checks: layout bars, floorplan and scan targets on the final layout, scan shift through every
+# chain, test logic on the macro pins, the four-state reset check and the pin order
+own: check_final scan_shift test_logic reset_x handoff
+check_final: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/5_scan.def
+	python3 scripts/check_flow.py --build $(FLOW_BUILD)
+	python3 scripts/check_floorplan.py --def $< --start $(FLOW_BUILD)/5_scan.def --settings flow/config.mk
+scan_shift: $(FLOW_BUILD)/final.v
+	SCAN_SHIFT_WORK=$(FLOW_BUILD)/scan_shift scripts/scan_shift/run.sh $<
+test_logic: $(FLOW_BUILD)/synth/bucheon_ha.v
+	python3 scripts/check_test_logic.py $<
+reset_x:
+	@mkdir -p $(FLOW_BUILD)/xcheck
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(FLOW_BUILD)/xcheck/rtl.f
+	XCHECK_WORK=$(FLOW_BUILD)/xcheck scripts/xcheck/run.sh $(FLOW_BUILD)/xcheck/rtl.f
 
 model:
 	$(MAKE) -C model

@@ -9,7 +9,7 @@ import re
 import sys
 
 STAGES = ["10_final", "9_route", "8_groute", "7_cts", "6_place"]
-MODES = ["func", "mbist"]
+MODES = ["func", "mbist", "shift"]
 
 # Port registers (ms_ and vl_) from the mean mesh_clk arrival, at most
 PORT_SKEW_PS = 30.0

@@ -53,10 +53,10 @@ must_fail() {
   [ $? -eq 1 ]
 }
 
-lock_design_bench() {
-  signoff_run signoff/bucheon_ha.toml --only lock,design,bench --out build/signoff-ci
+function_checks() {
+  signoff_run signoff/bucheon_ha.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
   local status=$?
-  verdict "$logs/lock_design_bench.log" && [ $status -eq 0 ]
+  verdict "$logs/function.log" && [ $status -eq 0 ]
 }
 
 test_logic() {
@@ -82,7 +82,7 @@ floorplan() {
   python3 scripts/check_floorplan.py --def build/flow/6_place.def --start build/flow/5_scan.def --settings flow/config.mk
 }
 
-check lock_design_bench lock_design_bench
+check function function_checks
 own=1 check test_logic test_logic
 check test_logic_bad must_fail python3 scripts/check_test_logic.py tests/cases/test_logic_bad.v
 own=1 check reset_x reset_x
@@ -91,6 +91,10 @@ check early early
 own=1 check floorplan floorplan
 check floorplan_bad must_fail python3 scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def \
   --settings flow/config.mk
+own=1 check scan_shift $make scan_shift
+check scan_shift_bad must_fail env SCAN_SHIFT_WORK="$logs/scan_shift_bad" scripts/scan_shift/run.sh tests/cases/scan_shift_bad.v
+own=1 check pin_order $make handoff
+check pin_order_bad must_fail python3 scripts/pin_order.py tests/cases/pin_order_bad.def --width 2
 own=1 check equivalence $make equivalence
 
 if [ $failed -gt 0 ]; then
