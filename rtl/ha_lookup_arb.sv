@@ -105,17 +105,6 @@ module ha_lookup_arb
     end
   end
 
-  function automatic logic set_busy(input logic [BANK_W-1:0] bank, input logic [SET_W-1:0] set_index);
-    logic busy;
-    busy = 1'b0;
-    for (int i = 0; i < HISTORY; i++) begin
-      if (hist_valid[i] && (hist_bank[i] == bank) && (hist_set[i] == set_index)) begin
-        busy = 1'b1;
-      end
-    end
-    return busy;
-  endfunction
-
   // A corrected replay answers after eight cycles, so nothing launched four cycles later may answer with it
   logic collide;
 
@@ -162,11 +151,28 @@ module ha_lookup_arb
   assign stage_is_read = is_read(stage_op);
   assign new_is_read = is_read(request.opcode);
 
-  assign stage_ok = stage_valid && bank_free[stage_bank] && !set_busy(stage_bank, stage_set) && job_ok && !collide &&
+  // Sets with a lookup in R2 to R5
+  logic stage_set_busy;
+  logic new_set_busy;
+
+  always_comb begin
+    stage_set_busy = 1'b0;
+    new_set_busy = 1'b0;
+    for (int i = 0; i < HISTORY; i++) begin
+      if (hist_valid[i] && (hist_bank[i] == stage_bank) && (hist_set[i] == stage_set)) begin
+        stage_set_busy = 1'b1;
+      end
+      if (hist_valid[i] && (hist_bank[i] == new_bank) && (hist_set[i] == new_set)) begin
+        new_set_busy = 1'b1;
+      end
+    end
+  end
+
+  assign stage_ok = stage_valid && bank_free[stage_bank] && !stage_set_busy && job_ok && !collide &&
                     (!stage_is_read || stage_memrd_sent || memrd_ok) &&
                     (stage_corrected ? !bank_busy[stage_bank] : !corrected_pending[stage_bank]);
   assign new_ok = request_valid && free_valid && filter_ready;
-  assign new_can_launch = bank_free[new_bank] && !corrected_pending[new_bank] && !set_busy(new_bank, new_set) &&
+  assign new_can_launch = bank_free[new_bank] && !corrected_pending[new_bank] && !new_set_busy &&
                           job_ok && memrd_ok && !collide;
   assign scrub_ok = scrub_due && filter_ready && bank_free[scrub_bank] && !bank_busy[scrub_bank] &&
                     !corrected_pending[scrub_bank] && !collide;
