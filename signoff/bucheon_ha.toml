@@ -89,6 +89,48 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a scan chain passes between the mesh and fabric clock trees, each holding the launching flop's bit for half a shift period"
 
+[[allow]]
+what = "unread_input"
+names = ["ms_req_flit[55]", "ms_req_flit[56]", "ms_req_flit[57]", "ms_req_flit[58]", "ms_req_flit[59]",
+  "ms_req_flit[60]", "ms_req_flit[61]", "ms_req_flit[62]", "ms_req_flit[63]", "ms_req_flit[64]",
+  "ms_req_flit[65]", "ms_req_flit[66]", "ms_req_flit[67]", "ms_req_flit[68]", "ms_req_flit[69]",
+  "ms_req_flit[70]", "ms_req_flit[71]", "ms_req_flit[72]", "ms_req_flit[73]", "ms_req_flit[74]",
+  "ms_req_flit[75]", "ms_req_flit[76]", "ms_req_flit[77]", "ms_req_flit[78]", "ms_req_flit[79]",
+  "ms_req_flit[80]", "ms_req_flit[81]", "ms_req_flit[82]", "ms_req_flit[83]", "ms_req_flit[84]",
+  "ms_req_flit[85]", "ms_req_flit[86]", "ms_req_flit[87]", "ms_req_flit[88]", "ms_req_flit[89]",
+  "ms_req_flit[90]", "ms_req_flit[91]", "ms_req_flit[92]", "ms_req_flit[93]", "ms_req_flit[94]",
+  "ms_req_flit[95]", "ms_rsp_in_flit[17]", "ms_rsp_in_flit[18]", "ms_rsp_in_flit[19]", "ms_rsp_in_flit[20]",
+  "ms_rsp_in_flit[21]", "ms_rsp_in_flit[22]", "ms_rsp_in_flit[23]", "ms_rsp_in_flit[24]",
+  "ms_rsp_in_flit[25]", "ms_rsp_in_flit[26]", "ms_rsp_in_flit[27]", "ms_rsp_in_flit[28]",
+  "ms_rsp_in_flit[29]", "ms_rsp_in_flit[30]", "ms_rsp_in_flit[31]", "ms_rsp_in_flit[32]",
+  "ms_rsp_in_flit[33]", "ms_rsp_in_flit[34]", "ms_rsp_in_flit[35]", "ms_rsp_in_flit[36]",
+  "ms_rsp_in_flit[37]", "ms_rsp_in_flit[38]", "ms_rsp_in_flit[39]", "ms_rsp_in_flit[40]",
+  "ms_rsp_in_flit[41]", "ms_rsp_in_flit[42]", "ms_rsp_in_flit[43]", "ms_rsp_in_flit[44]",
+  "ms_rsp_in_flit[45]", "ms_rsp_in_flit[46]", "ms_rsp_in_flit[47]", "ms_dat_in_flit[592]",
+  "ms_dat_in_flit[593]", "ms_dat_in_flit[594]", "ms_dat_in_flit[595]", "ms_dat_in_flit[596]",
+  "ms_dat_in_flit[597]", "ms_dat_in_flit[598]", "ms_dat_in_flit[599]"]
+reason = "reserved flit bits, sent as 0 and ignored on receipt (interface, Flit formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["ms_rsp_in_flit[2]", "ms_rsp_in_flit[3]", "ms_rsp_in_flit[4]", "ms_rsp_in_flit[5]",
+  "ms_rsp_in_flit[6]", "ms_rsp_in_flit[7]", "ms_rsp_in_flit[8]", "ms_dat_in_flit[578]",
+  "ms_dat_in_flit[579]", "ms_dat_in_flit[580]", "ms_dat_in_flit[581]", "ms_dat_in_flit[582]",
+  "ms_dat_in_flit[583]", "ms_dat_in_flit[584]"]
+reason = "source node of responses and data: the home ID in the same flit names the transaction, so the sender's node is not needed"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize[*]", "ahb_htrans[0]", "ahb_hburst[*]", "ahb_hprot[*]"]
+reason = "AHB-Lite control the slave does not need: registers are words at word-aligned offsets, only word accesses are defined, NONSEQ and SEQ are served alike, and burst type and protection are ignored (interface, AHB-Lite registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above bit 15"
+
 [[crossing]]
 scheme = "reset"
 from = ["mesh_rst_n"]
