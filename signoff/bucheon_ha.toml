@@ -159,19 +159,19 @@ reason = "held steady while the acknowledge is high; the fabric side loads it on
 
 [power]
 mode = "func"
-# Feed points from build/flow/4_pdn.def, die 361.584 x 289.710 um (scripts/feed_points.py)
+# Feed points from build/flow/4_pdn.def, die 347.436 x 278.370 um (scripts/feed_points.py)
 sources.VDD = [
-  ["M9", 27.061, 25.0], ["M9", 78.836, 25.0], ["M9", 120.256, 25.0], ["M9", 172.031, 25.0], ["M9", 223.806, 25.0], ["M9", 275.581, 25.0], ["M9", 327.356, 25.0],
-  ["M9", 27.061, 75.0], ["M9", 78.836, 75.0], ["M9", 120.256, 75.0], ["M9", 172.031, 75.0], ["M9", 223.806, 75.0], ["M9", 275.581, 75.0], ["M9", 327.356, 75.0],
-  ["M9", 27.061, 125.0], ["M9", 78.836, 125.0], ["M9", 120.256, 125.0], ["M9", 172.031, 125.0], ["M9", 223.806, 125.0], ["M9", 275.581, 125.0], ["M9", 327.356, 125.0],
-  ["M9", 27.061, 175.0], ["M9", 78.836, 175.0], ["M9", 120.256, 175.0], ["M9", 172.031, 175.0], ["M9", 223.806, 175.0], ["M9", 275.581, 175.0], ["M9", 327.356, 175.0],
-  ["M9", 27.061, 225.0], ["M9", 78.836, 225.0], ["M9", 120.256, 225.0], ["M9", 172.031, 225.0], ["M9", 223.806, 225.0], ["M9", 275.581, 225.0], ["M9", 327.356, 225.0],
-  ["M9", 27.061, 275.0], ["M9", 78.836, 275.0], ["M9", 120.256, 275.0], ["M9", 172.031, 275.0], ["M9", 223.806, 275.0], ["M9", 275.581, 275.0], ["M9", 327.356, 275.0]
+  ["M9", 22.848, 25.0], ["M9", 74.688, 25.0], ["M9", 126.528, 25.0], ["M9", 178.368, 25.0], ["M9", 219.840, 25.0], ["M9", 271.680, 25.0], ["M9", 323.520, 25.0],
+  ["M9", 22.848, 75.0], ["M9", 74.688, 75.0], ["M9", 126.528, 75.0], ["M9", 178.368, 75.0], ["M9", 219.840, 75.0], ["M9", 271.680, 75.0], ["M9", 323.520, 75.0],
+  ["M9", 22.848, 125.0], ["M9", 74.688, 125.0], ["M9", 126.528, 125.0], ["M9", 178.368, 125.0], ["M9", 219.840, 125.0], ["M9", 271.680, 125.0], ["M9", 323.520, 125.0],
+  ["M9", 22.848, 175.0], ["M9", 74.688, 175.0], ["M9", 126.528, 175.0], ["M9", 178.368, 175.0], ["M9", 219.840, 175.0], ["M9", 271.680, 175.0], ["M9", 323.520, 175.0],
+  ["M9", 22.848, 225.0], ["M9", 74.688, 225.0], ["M9", 126.528, 225.0], ["M9", 178.368, 225.0], ["M9", 219.840, 225.0], ["M9", 271.680, 225.0], ["M9", 323.520, 225.0],
+  ["M9", 22.848, 275.0], ["M9", 74.688, 275.0], ["M9", 126.528, 275.0], ["M9", 178.368, 275.0], ["M9", 219.840, 275.0], ["M9", 271.680, 275.0], ["M9", 323.520, 275.0]
 ]
 sources.VSS = [
-  ["M9", 50.371, 50.0], ["M9", 102.146, 50.0], ["M9", 153.921, 50.0], ["M9", 195.341, 50.0], ["M9", 247.116, 50.0], ["M9", 298.891, 50.0], ["M9", 350.666, 50.0],
-  ["M9", 50.371, 100.0], ["M9", 102.146, 100.0], ["M9", 153.921, 100.0], ["M9", 195.341, 100.0], ["M9", 247.116, 100.0], ["M9", 298.891, 100.0], ["M9", 350.666, 100.0],
-  ["M9", 50.371, 150.0], ["M9", 102.146, 150.0], ["M9", 153.921, 150.0], ["M9", 195.341, 150.0], ["M9", 247.116, 150.0], ["M9", 298.891, 150.0], ["M9", 350.666, 150.0],
-  ["M9", 50.371, 200.0], ["M9", 102.146, 200.0], ["M9", 153.921, 200.0], ["M9", 195.341, 200.0], ["M9", 247.116, 200.0], ["M9", 298.891, 200.0], ["M9", 350.666, 200.0],
-  ["M9", 50.371, 250.0], ["M9", 102.146, 250.0], ["M9", 153.921, 250.0], ["M9", 195.341, 250.0], ["M9", 247.116, 250.0], ["M9", 298.891, 250.0], ["M9", 350.666, 250.0]
+  ["M9", 46.184, 50.0], ["M9", 98.024, 50.0], ["M9", 149.864, 50.0], ["M9", 201.704, 50.0], ["M9", 253.544, 50.0], ["M9", 295.016, 50.0],
+  ["M9", 46.184, 100.0], ["M9", 98.024, 100.0], ["M9", 149.864, 100.0], ["M9", 201.704, 100.0], ["M9", 253.544, 100.0], ["M9", 295.016, 100.0],
+  ["M9", 46.184, 150.0], ["M9", 98.024, 150.0], ["M9", 149.864, 150.0], ["M9", 201.704, 150.0], ["M9", 253.544, 150.0], ["M9", 295.016, 150.0],
+  ["M9", 46.184, 200.0], ["M9", 98.024, 200.0], ["M9", 149.864, 200.0], ["M9", 201.704, 200.0], ["M9", 253.544, 200.0], ["M9", 295.016, 200.0],
+  ["M9", 46.184, 250.0], ["M9", 98.024, 250.0], ["M9", 149.864, 250.0], ["M9", 201.704, 250.0], ["M9", 253.544, 250.0], ["M9", 295.016, 250.0]
 ]
