@@ -16,7 +16,8 @@ export NETLIST := $(FLOW_BUILD)/synth/bucheon_ha.v
 
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export DESIGN_FILES
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# The views' SDC is read by no stage, so it stays out of the stages' inputs
+CONSTRAINTS := $(filter-out constraints/views.sdc,$(sort $(wildcard constraints/*.sdc)))
 MODE_CONSTRAINTS := constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
 FLOW_CONSTRAINTS := $(filter-out $(MODE_CONSTRAINTS),$(CONSTRAINTS))
 SETTINGS := flow/config.mk tools/tools.mk flow/libraries.tcl
@@ -142,6 +143,43 @@ handoff: $(FLOW_BUILD)/handoff/pin_order.csv
 $(FLOW_BUILD)/handoff/pin_order.csv: $(FLOW_BUILD)/final.def scripts/pin_order.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py $< --out $@
+
+# Hand-off views from the routed database, then a check that each is there and the abstract's pins
+# match the routed ports
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_SDC := $(filter-out $(FLOW_SDC),$(CONSTRAINTS))
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).lef \
+  $(foreach corner,$(POST_CTS_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef) \
+  $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF_SDC:constraints/%=$(HANDOFF)/sdc/%) $(HANDOFF)/pin_order.csv \
+  $(HANDOFF)/chain_order.csv
+.PHONY: views
+views: handoff $(HANDOFF_VIEWS)
+	python3 scripts/check_views.py --def $(FLOW_BUILD)/final.def --lef $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF_VIEWS)
+
+# Parasitics and timing model of one corner a session, since with both corners loaded the fast model
+# gets the slow clock-to-output. The slow corner's session also writes the abstract.
+define corner_views
+$(HANDOFF)/$(DESIGN_TOP)_$(1).lib $(HANDOFF)/$(DESIGN_TOP)_$(1).spef $(if $(filter $(CORNER),$(1)),$(HANDOFF)/$(DESIGN_TOP).lef) &: \
+  $(FLOW_BUILD)/10_final.odb flow/views.tcl flow/libraries.tcl constraints/views.sdc $(CONSTRAINTS)
+	@mkdir -p $$(@D)
+	$$(call layout_stage,views,$$<,views_$(1),CLOCK_TREE_BUILT=1 TIMING_CORNERS=$(1) VIEW_CORNER=$(1) \
+	  VIEWS_DIR=$(HANDOFF))
+endef
+$(foreach corner,$(POST_CTS_CORNERS),$(eval $(call corner_views,$(corner))))
+
+$(HANDOFF)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/$(DESIGN_TOP).v: $(FLOW_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/chain_order.csv: $(FLOW_BUILD)/final.v scripts/scan_shift/chains.py
+	@mkdir -p $(@D) $(LOGS)
+	python3 scripts/scan_shift/chains.py $< --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_MAX) --csv $@ \
+	  | tee $(LOGS)/chain_order.log | tail -n 2
 
 # Equivalence of the layout netlist with the RTL
 equivalence: $(FLOW_BUILD)/final.v

@@ -167,7 +167,9 @@ GDS           merged layout of the block
 LEF           abstract with pins, their layers and positions, and blockages
 Liberty       timing model at SS (0.63 V, 100 C) and FF, for hold
 netlist       routed Verilog netlist with scan chains stitched
-SPEF          extracted parasitics at each corner
+SPEF          extracted parasitics with couplings, one file for SS and one
+              for FF, which hold the same values because ASAP7 has one set
+              of extraction rules
 SDC           ``func``, ``mbist`` and ``shift`` mode constraints
 pin order     x, layer and bit of every pass-through pin
 chain order   flops of each scan chain

@@ -2,6 +2,7 @@
 """Scan chains of a gate-level netlist, traced from each scan_in port to its scan_out port."""
 
 import argparse
+import csv
 import re
 import sys
 from collections import defaultdict, deque
@@ -326,6 +327,7 @@ def main():
     parser.add_argument("--include", help="SystemVerilog include with the lengths, for the testbench")
     parser.add_argument("--reader", help="SystemVerilog include that reads every flop and latch of the chains")
     parser.add_argument("--list", help="file to receive every chain's flops in shift order")
+    parser.add_argument("--csv", help="chain order table for integration (CSV: chain, position, instance, clock)")
     args = parser.parse_args()
 
     try:
@@ -358,6 +360,14 @@ def main():
             for chain in chains:
                 for position, flop in enumerate(chain["flops"]):
                     handle.write(f"{chain['index']} {position} {chain['domains'][position]} {flop}\n")
+    if args.csv:
+        with open(args.csv, "w", newline="") as handle:
+            handle.write(f"# Chain order, written by scripts/scan_shift/chains.py from {args.netlist}\n")
+            table = csv.writer(handle, lineterminator="\n")
+            table.writerow(["chain", "position", "instance", "clock"])
+            for chain in chains:
+                for position, flop in enumerate(chain["flops"]):
+                    table.writerow([chain["index"], position, flop, chain["domains"][position] or "none"])
 
     for failure in failures:
         print(f"  {failure}")
