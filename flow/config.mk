@@ -17,6 +17,9 @@ export SYNTH_VT = LVT RVT
 export CORE_UTILIZATION = 62
 export CORE_WIDTH_OVER_HEIGHT = 1.25
 export CORE_MARGIN = 1.08
+# Outline frozen with the RTL: 345.276 x 276.210 um core in a 347.436 x 278.370 um die
+export FROZEN_ROWS = 1023
+export FROZEN_SITES = 6394
 export TAP_DISTANCE = 25
 
 # Macros

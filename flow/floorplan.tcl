@@ -39,11 +39,17 @@ set core_area [expr {($macro_area + $cell_area) * 100.0 / $::env(CORE_UTILIZATIO
 set aspect $::env(CORE_WIDTH_OVER_HEIGHT)
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set sites [expr {round($rows * $row_height * $aspect / $site_width)}]
+# The outline is frozen with the RTL: a later netlist keeps it, and its utilization is only reported
+if {[info exists ::env(FROZEN_ROWS)] && $::env(FROZEN_ROWS) ne ""} {
+  set rows $::env(FROZEN_ROWS)
+  set sites $::env(FROZEN_SITES)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
 puts "floorplan: macros [format %.1f $macro_area] um2, cells after scan [format %.1f $cell_area] um2"
-puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, $rows rows of $sites sites"
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, $rows rows of $sites sites,\
+ utilization [format %.1f [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]%"
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

@@ -94,6 +94,7 @@ check floorplan_bad must_fail python3 scripts/check_floorplan.py --def tests/cas
 own=1 check scan_shift $make scan_shift
 check scan_shift_bad must_fail env SCAN_SHIFT_WORK="$logs/scan_shift_bad" scripts/scan_shift/run.sh tests/cases/scan_shift_bad.v
 own=1 check pin_order $make handoff
+check views_bad must_fail python3 scripts/check_views.py --def tests/cases/views_bad.def --lef tests/cases/views_bad.lef
 check pin_order_bad must_fail python3 scripts/pin_order.py tests/cases/pin_order_bad.def --width 2
 own=1 check equivalence $make equivalence
 
