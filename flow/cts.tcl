@@ -20,6 +20,11 @@ foreach term [$block getBTerms] {
   set input [expr {[$term getIoType] eq "INPUT"}]
   set meets_logic 0
   foreach iterm [$net getITerms] {
+    # An output whose register also drives logic shares the port's net with that logic
+    if {!$input && ![$iterm isOutputSignal]} {
+      set meets_logic 1
+      continue
+    }
     if {$input == [$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
     if {![$master isSequential] && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
