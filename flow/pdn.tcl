@@ -35,29 +35,11 @@ add_pdn_stripe -grid core -layer M1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M2 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $first_strap -starts_with POWER -extend_to_boundary
-# M9 is fed only at the bumps, so narrow M8 straps along the rails of their own net tie the M9 straps
-# into a mesh. Each lies over one rail and clears the other net's via stacks, since a strap over a rail
-# of the other net would cut that rail off. Without them the current between M9 straps flowed in the
-# rails, and static drop read 28% on VDD and 43% on VSS.
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Stacked vias from the rails to M9, at most four cuts wide, since M6 and M7 allow at most 0.64 um
 # across a wire and each stack takes the M9 strap's width on every layer between
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
-
-# Second core grid for the M8 straps, so that the rails' grid keeps M9 as the layer above them
-define_pdn_grid -name mesh -voltage_domains CORE
-set row_height 0.270
-set m8_width $::env(CORE_M8_WIDTH)
-set m8_pitch [expr {$::env(CORE_M8_ROWS) * $row_height}]
-set m8_offset $row_height
-add_pdn_stripe -grid mesh -layer M8 -width $m8_width -spacing [expr {3 * $row_height - $m8_width}] \
-  -pitch $m8_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset $first_strap -starts_with POWER -extend_to_boundary
-# Each M8 strap lies on a rail, so its vias to M9 are the same four cuts as the rail's via stack there,
-# which keeps V8 spacing
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 1 -max_columns 4
 
 # Macro grids: M5 across the SRAMs' M4 supply pins, M8 across M5, joined to the M9 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} \
