@@ -301,7 +301,11 @@ module ha_tb;
       end
 
       // Requests
-      if (m.req_credits > 0 && !m.req_pause) begin
+      if (m.req_force_q.size() > 0) begin
+        ms_req_valid <= 1'b1;
+        ms_req_flit <= m.req_force_q[0].flit;
+        m.req_force_q.delete(0);
+      end else if (m.req_credits > 0 && !m.req_pause) begin
         index = -1;
         for (int i = 0; i < m.req_q.size() && index < 0; i++) begin
           if (m.req_q[i].due <= m.cycle) begin
@@ -679,6 +683,11 @@ module ha_tb;
     reg_expect(REG_STATUS, 32'h7, 32'h3, {what, ": STATUS"});
   endtask
 
+  task automatic expect_proto_err(input logic [7:0] code, input string what);
+    reg_expect(REG_PROTO_ERR, 32'h8000_00ff, 32'h8000_0000 | 32'(code), what);
+    reg_write(REG_PROTO_ERR, 32'h0);
+  endtask
+
   task automatic finish_test();
     wait_idle();
     m.final_check();
@@ -925,6 +934,11 @@ module ha_tb;
     reg_write(REG_BIST_CTRL, 32'h1);
     mesh_cycles(60);
     reg_expect(REG_BIST_STATUS, 32'h7, 32'h4, "MBIST start while ENABLE is 1");
+    share_line(20, m.line_at(1, 90, 1));
+    share_line(21, m.line_at(1, 90, 1));
+    m.snooped_cores.delete(m.line_at(1, 90, 1));
+    request_and_wait(22, 1, m.line_at(1, 90, 1));
+    expect_snooped(m.line_at(1, 90, 1), (64'h1 << 20) | (64'h1 << 21), "RdUnique after a refused MBIST start");
 
     flush_all_caches();
     reg_write(REG_CTRL, 32'h0);
@@ -961,9 +975,18 @@ module ha_tb;
     finish_test();
   endtask
 
+  function automatic logic [21:0] tag70(input int t);
+    return 22'(mix32(32'(t) * 32'h9e37_79b9 + 32'd7));
+  endfunction
+
   // Filter errors, planted through the macro models
   task automatic test_ecc();
     logic [37:0] addr;
+    logic [37:0] other;
+    longint start;
+    logic [63:0] expected_snoops[64];
+    logic [31:0] scrub_end;
+    int window;
     logic [37:0] fake;
     logic [31:0] value;
     logic [31:0] fatal;
@@ -985,6 +1008,29 @@ module ha_tb;
     reg_write(REG_ECC_CORR, 32'h0);
     reg_expect(REG_ECC_CORR, 32'hffff, 32'd0, "ECC_CORR after a write");
     clear_all();
+
+    // DR-11: a read of another set of the bank follows a read that an ECC error cancels by 1 to 3
+    // cycles. At 2 cycles it reaches the bank during the set correction and must be replayed on
+    // corrected words, and both reads must still snoop their owners.
+    for (int gap = 1; gap <= 3; gap++) begin
+      addr = m.line_at(1, 60 + 2 * gap, 1);
+      other = m.line_at(1, 61 + 2 * gap, 1);
+      own_line(40, addr, 1'b1);
+      own_line(41, other, 1'b1);
+      wait_idle();
+      plant_flip(0, "u_bank1.g_quad[0].u_tag", 60 + 2 * gap, 128'h1 << 9);
+      mesh_cycles(4);
+      m.snooped_cores.delete(addr);
+      m.snooped_cores.delete(other);
+      void'(m.must_issue(42, 0, addr));
+      void'(m.must_issue(43, 1, other, gap));
+      wait_idle();
+      expect_snooped(addr, 64'h1 << 40, $sformatf("read cancelled by an ECC error, next read %0d cycles later", gap));
+      expect_snooped(other, 64'h1 << 41, $sformatf("read %0d cycles after a read cancelled by an ECC error", gap));
+      reg_expect(REG_ECC_CORR, 32'hffff, 32'd1, "single tag error under a following read");
+      reg_write(REG_ECC_CORR, 32'h0);
+      clear_all();
+    end
 
     // Double error in tag way 7 of an empty set. The raw word reads as line `fake` shared by core 0, so a
     // match would show as a snoop of core 0 and a victim choice as a back-invalidation of `fake`.
@@ -1129,14 +1175,118 @@ module ha_tb;
     clear_all();
     reg_write(REG_ECC_CORR, 32'h0);
 
-    // Scrub finds an error in a set that no request touches
-    plant_flip(0, "u_bank2.g_quad[3].u_tag", 46, 128'h1 << (32 + 12));
-    reg_write(REG_SCRUB, 32'd1);
-    mesh_cycles(3000);
-    reg_write(REG_SCRUB, 32'd0);
-    reg_expect(REG_ECC_CORR, 32'hffff, 32'd1, "scrub of a single tag error");
-    reg_write(REG_ECC_CORR, 32'h0);
+    // Set 70 of every bank filled in way order with lines of scattered tag bits, so that the set
+    // correction also checks clean quads of valid ways
+    m.memory_latency = 20;
+    for (int t = 0; t < 16; t++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        void'(m.must_issue(63 - t, 1, m.line_at(bank, 70, tag70(t))));
+      end
+      wait_idle();
+    end
+
+    // Corrected replays that hit way 5r (quad r, slot r) after a single tag error in another way of
+    // quad r. Only that quad counts.
+    for (int r = 0; r < 4; r++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        plant_flip(bank, $sformatf("u_bank%0d.g_quad[%0d].u_tag", bank, r), 70, 128'h1 << (32 * ((r + 1) % 4) + 3 + r));
+      end
+      mesh_cycles(3);
+      for (int bank = 0; bank < 4; bank++) begin
+        m.snooped_cores.delete(m.line_at(bank, 70, tag70(5 * r)));
+        void'(m.must_issue(30 + r, 0, m.line_at(bank, 70, tag70(5 * r))));
+      end
+      wait_idle();
+      for (int bank = 0; bank < 4; bank++) begin
+        expect_snooped(m.line_at(bank, 70, tag70(5 * r)), 64'h1 << (63 - 5 * r),
+                       $sformatf("corrected replay of a read that hits way %0d of bank %0d", 5 * r, bank));
+      end
+      reg_expect(REG_ECC_CORR, 32'hffff, 32'd4, "one single tag error in one quad of each bank");
+      reg_write(REG_ECC_CORR, 32'h0);
+    end
+
+    // Single errors in the sharer words of all 16 valid ways, one bit a way, which over eight rounds
+    // covers every bit of every way slot. A read of the set corrects them, and the RdUniques at the
+    // end must snoop exactly the cores that hold each line.
+    for (int r = 0; r < 8; r++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int quad = 0; quad < 4; quad++) begin
+          plant_flip(quad, $sformatf("u_bank%0d.g_quad[%0d].u_sharer", bank, quad), 70,
+                     (128'h1 << ((4 * r + quad) % 32)) | (128'h1 << (32 + (4 * r + quad + 8) % 32)) |
+                     (128'h1 << (64 + (4 * r + quad + 16) % 32)) | (128'h1 << (96 + (4 * r + quad + 24) % 32)));
+        end
+        mesh_cycles(2);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        void'(m.must_issue(20 + r, 0, m.line_at(bank, 70, tag70(r))));
+      end
+      wait_idle();
+    end
     clear_all();
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd128, "sharer errors in every way of set 70 over eight rounds");
+    reg_write(REG_ECC_CORR, 32'h0);
+    for (int t = 0; t < 16; t++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        m.snooped_cores.delete(m.line_at(bank, 70, tag70(t)));
+        expected_snoops[bank * 16 + t] = m.get_line(m.line_at(bank, 70, tag70(t))).holders;
+        void'(m.must_issue(10, 1, m.line_at(bank, 70, tag70(t))));
+      end
+    end
+    wait_idle();
+    for (int t = 0; t < 16; t++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        expect_snooped(m.line_at(bank, 70, tag70(t)), expected_snoops[bank * 16 + t],
+                       $sformatf("RdUnique of way %0d of bank %0d after sharer errors", t, bank));
+      end
+    end
+    m.memory_latency = 128;
+
+    // Scrub pass over 1024 quads with one single error each: every bit of every way slot, in the tag
+    // and the sharer words of all four banks. Every quad counts once, and none is fatal.
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int bit_index = 0; bit_index < 32; bit_index++) begin
+          for (int quad = 0; quad < 4; quad++) begin
+            plant_flip(quad, $sformatf("u_bank%0d.g_quad[%0d].u_%0s", bank, quad, (kind == 0) ? "tag" : "sharer"),
+                       128 + 32 * kind + bit_index, 128'h1 << (32 * ((bit_index + quad) % 4) + bit_index));
+          end
+          mesh_cycles(2);
+        end
+      end
+    end
+    clear_all();
+    reg_write(REG_SCRUB, 32'd1);
+    start = m.cycle;
+    do begin
+      mesh_cycles(100);
+      reg_read(REG_ECC_CORR, value);
+    end while (value[15:0] < 16'd1024 && m.cycle - start < 10000);
+    reg_write(REG_SCRUB, 32'd0);
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd1024, "scrub of 1024 quads with a single error each");
+    reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, "scrub of single errors");
+    reg_write(REG_ECC_CORR, 32'h0);
+
+    // Scrub interval: a stuck check bit in tag way 12 of every set makes each scrub count one
+    // correction, except where way 12 holds a line whose check bit is already 1, so ECC_CORR counts
+    // nearly every scrub between two reads about 400 cycles apart at SCRUB = 4
+    for (int bank = 0; bank < 4; bank++) begin
+      plant_stuck(bank, $sformatf("u_bank%0d.g_quad[3].u_tag", bank), -1, 128'h1 << 31, 128'h1 << 31);
+    end
+    reg_write(REG_SCRUB, 32'd4);
+    mesh_cycles(100);
+    reg_read(REG_ECC_CORR, value);
+    start = m.cycle;
+    mesh_cycles(400);
+    reg_read(REG_ECC_CORR, scrub_end);
+    window = int'(m.cycle - start);
+    reg_write(REG_SCRUB, 32'd0);
+    clear_all();
+    m.info($sformatf("%0d scrubs counted in %0d cycles at SCRUB = 4", scrub_end[15:0] - value[15:0], window));
+    if (int'(scrub_end[15:0] - value[15:0]) < window / 4 - 8 || int'(scrub_end[15:0] - value[15:0]) > window / 4 + 2) begin
+      m.fail($sformatf("%0d scrubs in %0d cycles at SCRUB = 4, expected one every 4 cycles less the few sets whose way 12 holds a line",
+                       scrub_end[15:0] - value[15:0], window));
+    end
+    reg_write(REG_ECC_CORR, 32'h0);
 
     mixed_traffic(300, 6, 8, 8, 2, 40);
     finish_test();
@@ -1167,6 +1317,51 @@ module ha_tb;
     m.write_policy.delete();
     mixed_traffic(400, 2, 1, 8, 1);
     wait_idle();
+
+    // Every tracker entry takes dirty snoop data and is woken behind the entry ahead of it: 21 lines
+    // owned dirty, then a RdShared and a RdUnique of each, the RdUnique chained behind the RdShared. The
+    // SnpData comes 10 cycles before its SnpResp and memory answers late. The second round starts with
+    // a slow read in the lowest entry, so that the roles of the entries swap.
+    m.memory_latency = 40;
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 21; k++) begin
+        addr = m.line_at(k % 4, 60 + 8 * round + k / 4, 1);
+        m.write_policy[m.line_key(k, addr)] = 1;
+        void'(m.must_issue(k, 1, addr));
+      end
+      wait_idle();
+      m.write_policy.delete();
+      if (round == 1) begin
+        m.memory_latency_override[m.line_at(0, 90, 1)] = 200;
+        void'(m.must_issue(63, 0, m.line_at(0, 90, 1)));
+      end
+      m.answer_cycle.delete();
+      m.memrd_first.delete();
+      for (int k = 0; k < 21; k++) begin
+        m.response_extra[m.line_key(k, m.line_at(k % 4, 60 + 8 * round + k / 4, 1))] = 10;
+      end
+      for (int k = 0; k < 21; k++) begin
+        addr = m.line_at(k % 4, 60 + 8 * round + k / 4, 1);
+        m.memory_latency_override[addr] = 150;
+        void'(m.must_issue(21 + k, 0, addr));
+        void'(m.must_issue(42 + k, 1, addr));
+      end
+      wait_idle();
+      m.memory_latency_override.delete();
+      m.response_extra.delete();
+
+      // Full-line SnpData completes the line, so CompData leaves long before MemData
+      for (int k = 0; k < 21; k++) begin
+        addr = m.line_at(k % 4, 60 + 8 * round + k / 4, 1);
+        if (!m.answer_cycle.exists(m.line_key(21 + k, addr)) || !m.memrd_first.exists(addr)) begin
+          m.fail($sformatf("RdShared of line %h: no MemRd or no answer seen", addr));
+        end else if (m.answer_cycle[m.line_key(21 + k, addr)] - m.memrd_first[addr] > 100) begin
+          m.fail($sformatf("RdShared of line %h answered %0d cycles after its MemRd, though the dirty owner sent the whole line",
+                           addr, m.answer_cycle[m.line_key(21 + k, addr)] - m.memrd_first[addr]));
+        end
+      end
+    end
+    m.memory_latency = 128;
 
     // DR-1: dirty owner answers early, memory late, then every entry is reused
     addr = m.line_at(1, 11, 1);
@@ -1371,6 +1566,27 @@ module ha_tb;
     wait_idle();
     m.memory_latency_override.delete();
 
+    // Output credit counters saturate at 15: the mesh stop hands out 16 more snoop-channel credits
+    // on top of its 4 and then holds the returns back, so 15 MemRd may leave and no more
+    wait_idle();
+    m.owed_out_credit[CH_SNP] += 16;
+    while (m.owed_out_credit[CH_SNP] != 0) begin
+      @(posedge mesh_clk);
+    end
+    m.withhold_credit[CH_SNP] = 1'b1;
+    flits_before = m.out_flits[CH_SNP];
+    for (int i = 0; i < 20; i++) begin
+      void'(m.must_issue(i, 0, m.line_at(i % 4, 240 + i / 4, 2)));
+    end
+    mesh_cycles(150);
+    if (m.out_flits[CH_SNP] - flits_before != 15) begin
+      m.fail($sformatf("%0d snoop-channel flits left on 20 credits, the counter saturates at 15",
+                       m.out_flits[CH_SNP] - flits_before));
+    end
+    m.slice_out_credit[CH_SNP] -= 5;
+    m.withhold_credit[CH_SNP] = 1'b0;
+    wait_idle();
+
     // Snoop credits withheld under mixed traffic
     fork
       mixed_traffic(300, 20, 8);
@@ -1405,7 +1621,12 @@ module ha_tb;
     bring_up();
 
     // DR-2 and held ways: one set full of live transactions, then a miss in it. No live line may
-    // get a back-invalidation before its CompAck.
+    // get a back-invalidation before its CompAck. Four slower reads take the lowest tracker entries
+    // first, so that the live reads hold the upper ones.
+    for (int t = 0; t < 4; t++) begin
+      m.memory_latency_override[m.line_at(0, 78, t)] = 700;
+      void'(m.must_issue(t + 30, 0, m.line_at(0, 78, t)));
+    end
     for (int t = 0; t < 16; t++) begin
       addr = m.line_at(2, 77, t);
       m.memory_latency_override[addr] = 600;
@@ -1563,6 +1784,8 @@ module ha_tb;
 
   task automatic test_writeback();
     logic [37:0] addr;
+    int stable;
+    int last;
     bring_up();
 
     // Accepted WriteBack, then a read from memory
@@ -1625,9 +1848,147 @@ module ha_tb;
     reg_write(REG_PROTO_ERR, 32'h0);
     reg_expect(REG_PROTO_ERR, 32'h8000_00ff, 32'h0, "PROTO_ERR after a write");
 
+    // Reserved response and data opcodes: logged, dropped, credits returned. Only the first is kept.
+    m.inject_response(2'd3, 5, 3, 1'b0);
+    mesh_cycles(3);
+    m.inject_data(2'd3, 5, 3, FULL_MASK);
+    mesh_cycles(30);
+    if (m.rsp_credits != 4 || m.dat_credits != 4) begin
+      m.fail($sformatf("credits of reserved response and data opcodes not returned (%0d and %0d held)", m.rsp_credits,
+                       m.dat_credits));
+    end
+    expect_proto_err(8'h02, "response-in flit with the reserved opcode, then a data-in flit with it");
+    m.inject_data(2'd3, 6, 4, FULL_MASK);
+    mesh_cycles(30);
+    expect_proto_err(8'h03, "data-in flit with the reserved opcode");
+
+    // Messages to idle tracker and BI entries
+    m.inject_response(RSPI_COMP_ACK, 5, 3, 1'b0);
+    mesh_cycles(30);
+    expect_proto_err(8'h04, "CompAck to an idle tracker entry");
+    m.inject_response(RSPI_SNP_RESP, 9, 7, 1'b1);
+    mesh_cycles(30);
+    expect_proto_err(8'h04, "SnpResp to an idle tracker entry");
+    m.inject_data(DATI_MEM_DATA, int'(m.mem_node), 4, FULL_MASK);
+    mesh_cycles(30);
+    expect_proto_err(8'h04, "MemData to an idle tracker entry");
+    m.inject_data(DATI_WB_DATA, 9, 6, FULL_MASK);
+    mesh_cycles(30);
+    expect_proto_err(8'h04, "WbData to an idle tracker entry");
+    m.inject_response(RSPI_SNP_RESP, 9, 64 + 5, 1'b0);
+    mesh_cycles(30);
+    expect_proto_err(8'h04, "SnpResp to an idle BI entry");
+    m.inject_response(RSPI_MEM_WR_ACK, int'(m.mem_node), 64 + 2, 1'b0);
+    mesh_cycles(30);
+    expect_proto_err(8'h04, "MemWrAck to an idle BI entry");
+    m.inject_data(DATI_SNP_DATA, 9, 64 + 7, FULL_MASK);
+    mesh_cycles(30);
+    expect_proto_err(8'h04, "SnpData to an idle BI entry");
+    if (m.rsp_credits != 4 || m.dat_credits != 4) begin
+      m.fail($sformatf("credits of stray flits not returned (%0d and %0d held)", m.rsp_credits, m.dat_credits));
+    end
+
+    // Request flit with no credit while the tracker is full and the queue holds four
+    m.memory_hold = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      void'(m.must_issue(i, 0, m.line_at(i % 4, 200 + i / 4, 3)));
+    end
+    stable = 0;
+    last = -1;
+    while (stable < 60 || m.req_credits != 0) begin
+      @(posedge mesh_clk);
+      stable = (m.memrd_outstanding == last) ? stable + 1 : 0;
+      last = m.memrd_outstanding;
+    end
+    m.inject_request(0, 60, 200, m.line_at(0, 250, 3));
+    mesh_cycles(20);
+    expect_proto_err(8'h05, "request flit while the request queue is full");
+    m.memory_hold = 1'b0;
+    foreach (m.memory_held_q[i]) begin
+      m.dat_q.push_back(m.memory_held_q[i]);
+    end
+    m.memory_held_q.delete();
+    wait_idle();
+
+    // SnpData without a full mask answering a back-invalidation: logged, and the line still written
+    m.memory_latency = 20;
+    for (int t = 0; t < 16; t++) begin
+      m.write_policy[m.line_key(20 + t, m.line_at(2, 220, t))] = 1;
+      void'(m.must_issue(20 + t, 1, m.line_at(2, 220, t)));
+    end
+    wait_idle();
+    m.write_policy.delete();
+    m.bi_partial_mask = 1'b1;
+    request_and_wait(50, 0, m.line_at(2, 220, 16));
+    wait_idle();
+    m.bi_partial_mask = 1'b0;
+    m.memory_latency = 128;
+    expect_proto_err(8'h06, "SnpData with a partial mask to a BI entry");
+
+    // WriteBacks in every tracker entry at once
+    m.memory_latency = 20;
+    for (int k = 0; k < 21; k++) begin
+      m.write_policy[m.line_key(k, m.line_at(k % 4, 230 + k / 4, 1))] = 1;
+      void'(m.must_issue(k, 1, m.line_at(k % 4, 230 + k / 4, 1)));
+    end
+    wait_idle();
+    m.write_policy.delete();
+    for (int k = 0; k < 21; k++) begin
+      void'(m.must_issue(k, 3, m.line_at(k % 4, 230 + k / 4, 1)));
+    end
+    wait_idle();
+    m.memory_latency = 128;
+
+    // MemData to a WriteBack entry that waits for its WbData: dropped, and the WbData still written
+    addr = m.line_at(3, 33, 1);
+    own_line(15, addr, 1'b1);
+    m.stray_before_wb = 1'b1;
+    request_and_wait(15, 3, addr);
+    wait_idle();
+    m.stray_before_wb = 1'b0;
+    expect_proto_err(8'h04, "MemData to a WriteBack entry that waits for WbData");
+    request_and_wait(16, 0, addr);
+
     // Registers: ID and an unmapped offset
     reg_expect(REG_ID, 32'hffff_ffff, 32'h4841_0001, "ID");
     reg_expect(12'h100, 32'hffff_ffff, 32'h0, "unmapped offset");
+
+    // Writes to read-only and unmapped offsets are ignored, and only the defined fields are kept
+    reg_write(REG_ID, 32'hffff_ffff);
+    reg_write(12'h100, 32'hffff_ffff);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_write(REG_BIST_STATUS, 32'hffff_ffff);
+    reg_write(REG_BIST_CTRL, 32'hffff_fffe);
+    reg_write(REG_CTRL, 32'hffff_ffff);
+    reg_write(REG_SLICE_ID, 32'hffff_ffc0 | 32'(m.slice_id));
+    reg_write(REG_MEM_NODE, 32'hffff_ff80 | 32'(m.mem_node));
+    reg_write(REG_SCRUB, 32'hffff_0000);
+    reg_expect(REG_ID, 32'hffff_ffff, 32'h4841_0001, "ID after a write");
+    reg_expect(12'h100, 32'hffff_ffff, 32'h0, "unmapped offset after a write");
+    reg_expect(REG_CTRL, 32'hffff_ffff, 32'h1, "CTRL after writing all ones");
+    reg_expect(REG_SLICE_ID, 32'hffff_ffff, 32'(m.slice_id), "SLICE_ID after writing ones above its field");
+    reg_expect(REG_MEM_NODE, 32'hffff_ffff, 32'(m.mem_node), "MEM_NODE after writing ones above its field");
+    reg_expect(REG_SCRUB, 32'hffff_ffff, 32'h0, "SCRUB after writing ones above its field");
+    reg_expect(REG_STATUS, 32'hffff_ffff, 32'h3, "STATUS after a write");
+    reg_expect(REG_BIST_STATUS, 32'hffff_ffff, 32'h0, "BIST_STATUS after writes to it and to BIST_CTRL without start");
+    reg_expect(REG_BIST_CTRL, 32'hffff_ffff, 32'h0, "BIST_CTRL reads 0");
+
+    // Back-to-back mesh-side reads take 4 and 5 wait states
+    begin
+      logic [31:0] value;
+      int outcome;
+      ahb_transfer(1'b0, REG_STATUS, '0, value, outcome);
+      if (outcome != AHB_OKAY || value[2:0] !== 3'h3 || u_ahb.last_wait_states > 5) begin
+        m.fail($sformatf("first of two STATUS reads: outcome %0d, value %h, %0d wait states", outcome, value,
+                         u_ahb.last_wait_states));
+      end
+      ahb_transfer(1'b0, REG_STATUS, '0, value, outcome, 1'b1);
+      if (outcome != AHB_OKAY || value[2:0] !== 3'h3 || u_ahb.last_wait_states > 5) begin
+        m.fail($sformatf("second of two back-to-back STATUS reads: outcome %0d, value %h, %0d wait states", outcome,
+                         value, u_ahb.last_wait_states));
+      end
+      m.info($sformatf("second of two back-to-back STATUS reads took %0d wait states", u_ahb.last_wait_states));
+    end
 
     mixed_traffic(800, 24, 8);
     finish_test();
@@ -1675,6 +2036,10 @@ module ha_tb;
                    back_to_back ? "went" : "did not go", m.memrd_cycle[addrs[count - 1]] - m.memrd_cycle[addrs[0]]));
     if ((mode == 0 || mode == 1) && !back_to_back) begin
       m.fail($sformatf("%s: the mesh stop could not send the requests back to back", what));
+    end
+    if (mode == 2 && m.memrd_cycle[addrs[count - 1]] - m.memrd_cycle[addrs[0]] > 2 * (count - 1)) begin
+      m.fail($sformatf("%s: %0d lookups took %0d cycles, a bank at full rate takes one every second cycle", what,
+                       count, m.memrd_cycle[addrs[count - 1]] - m.memrd_cycle[addrs[0]]));
     end
 
     // Every line must be tracked: a RdUnique from another core has to invalidate the first

@@ -26,6 +26,7 @@ package ha_tb_model_pkg;
     int slice_credits_seen[3] = '{0, 0, 0};
     bit req_pause = 1'b0;
     request_t req_q[$];
+    request_t req_force_q[$];
     inbound_t rsp_q[$];
     inbound_t dat_q[$];
 
@@ -56,6 +57,8 @@ package ha_tb_model_pkg;
     int write_policy[longint];
     int dirty_percent = 50;
     bit partial_snoop_data = 1'b0;
+    bit bi_partial_mask = 1'b0;
+    bit stray_before_wb = 1'b0;
     longint snoops_seen = 0;
     longint bi_snoops_seen = 0;
     bit bi_watch[logic [37:0]];
@@ -76,6 +79,8 @@ package ha_tb_model_pkg;
     longint completions = 0;
     longint measured_done = 0;
     longint last_completion_cycle = 0;
+    longint answer_cycle[longint];
+    longint memrd_first[logic [37:0]];
     longint measure_start = -1;
     longint bi_before_replay = 0;
     int bi_response_extra = 0;
@@ -226,6 +231,7 @@ package ha_tb_model_pkg;
       entry.home = home;
       entry.addr = addr;
       entry.core = source;
+      entry.stray = 1'b0;
       home_owe(home, addr, kind == MSG_SNP_RESP);
       rsp_q.push_back(entry);
     endfunction
@@ -240,6 +246,7 @@ package ha_tb_model_pkg;
       entry.home = home;
       entry.addr = addr;
       entry.core = source;
+      entry.stray = 1'b0;
       home_owe(home, addr, kind == MSG_SNP_DATA);
       if (held) begin
         memory_held_q.push_back(entry);
@@ -271,6 +278,9 @@ package ha_tb_model_pkg;
           if (partial_snoop_data && home < 64 && state.dirty_bytes != FULL_MASK && $urandom_range(1) == 1) begin
             mask = state.dirty_bytes;
             data = merge_bytes(random_line(), state.golden, mask);
+          end
+          if (bi_partial_mask && home >= 64) begin
+            mask = 64'hffff_0000_ffff_ff00;
           end
         end
         state.owner = -1;
@@ -362,6 +372,9 @@ package ha_tb_model_pkg;
           memrd_count++;
           memrd_outstanding++;
           memrd_cycle[flit.addr] = pin;
+          if (!memrd_first.exists(flit.addr)) begin
+            memrd_first[flit.addr] = pin;
+          end
           latency = memory_latency_override.exists(flit.addr) ? memory_latency_override[flit.addr] : memory_latency;
           send_data(MSG_MEM_DATA, DATI_MEM_DATA, int'(mem_node), int'(flit.home), FULL_MASK, memory_value(flit.addr),
                     flit.addr, pin + latency, memory_hold);
@@ -457,6 +470,7 @@ package ha_tb_model_pkg;
         measured_done++;
       end
       last_completion_cycle = cycle - 1;
+      answer_cycle[line_key(request.core, request.addr)] = cycle - 1;
     endfunction
 
     // Response-out channel: Comp, WbGrant, EvictAck
@@ -496,6 +510,9 @@ package ha_tb_model_pkg;
           end else begin
             if (!request.snooped) begin
               expected_writes.push_back('{addr: request.addr, data: request.wb_data});
+            end
+            if (stray_before_wb) begin
+              inject_data(DATI_MEM_DATA, int'(mem_node), int'(flit.home), FULL_MASK);
             end
             send_data(MSG_WB_DATA, DATI_WB_DATA, request.core, int'(flit.home), FULL_MASK, request.wb_data, request.addr,
                       pin + ack_latency, 1'b0);
@@ -594,6 +611,9 @@ package ha_tb_model_pkg;
 
     // A flit leaves the mesh stop
     function void delivered(input inbound_t entry);
+      if (entry.stray) begin
+        return;
+      end
       home_paid(entry.home, entry.kind == MSG_SNP_RESP || entry.kind == MSG_SNP_DATA);
       if (entry.kind == MSG_MEM_WR_ACK) begin
         unacked_writes[entry.addr]--;
@@ -651,6 +671,7 @@ package ha_tb_model_pkg;
         slice_out_credit[c] = 0;
       end
       req_q.delete();
+      req_force_q.delete();
       rsp_q.delete();
       dat_q.delete();
       memory_held_q.delete();
@@ -739,6 +760,43 @@ package ha_tb_model_pkg;
       entry.op = opcode;
       entry.addr = addr;
       req_q.push_back(entry);
+    endfunction
+
+    // Request flit sent without a credit
+    function void inject_request(input int op, input int core, input int txn, input logic [37:0] addr);
+      request_t entry;
+      entry.due = cycle;
+      entry.flit = request_flit(op, core, txn, addr);
+      entry.core = core;
+      entry.txn = txn;
+      entry.op = op;
+      entry.addr = addr;
+      req_force_q.push_back(entry);
+    endfunction
+
+    // Flits that no transaction expects, which the slice logs and drops
+    function void inject_response(input logic [1:0] opcode, input int source, input int home, input bit data_follows);
+      inbound_t entry;
+      entry.due = cycle;
+      entry.kind = MSG_SNP_RESP;
+      entry.flit = 600'(response_flit(opcode, source, home, data_follows));
+      entry.home = home;
+      entry.addr = '0;
+      entry.core = source;
+      entry.stray = 1'b1;
+      rsp_q.push_back(entry);
+    endfunction
+
+    function void inject_data(input logic [1:0] opcode, input int source, input int home, input logic [63:0] mask);
+      inbound_t entry;
+      entry.due = cycle;
+      entry.kind = MSG_SNP_DATA;
+      entry.flit = data_flit(opcode, source, home, mask, random_line());
+      entry.home = home;
+      entry.addr = '0;
+      entry.core = source;
+      entry.stray = 1'b1;
+      dat_q.push_back(entry);
     endfunction
 
     function bit bench_idle();

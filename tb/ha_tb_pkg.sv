@@ -23,6 +23,7 @@ package ha_tb_pkg;
     int home;
     logic [37:0] addr;
     int core;
+    bit stray;
   } inbound_t;
 
   // One request waiting in the mesh stop
