@@ -136,7 +136,8 @@ row b1), and the layout figures come from the routed runs listed there.
        ``LK_REPLAY`` and is relaunched as a corrected replay too.
      - none, the models leave out ECC
      - ``+test=ecc`` with an error in a set that has a live read and a miss
-       waiting for a victim.
+       waiting for a victim. The run reaches the refused read once, and the
+       RTL's assertion on it holds.
    * - R2-1
      - A read of V is in R1 while an older lookup in R3 picks V as victim.
        The read's MemRd leaves although its lookup is replayed for the busy

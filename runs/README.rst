@@ -7,16 +7,22 @@ One row for each run that reached a stage and decided something. Slack is at the
 involves an SRAM pin is an estimate. Area is the core's cell and macro area as the stage reports it.
 Records of the runs that decided something are beside this table.
 
-=====  ==========  =======  =========  ==========  =========  ==========  ========  =========  =======================
-run    stage       entries  WNS (ps)   TNS (ps)    hold (ps)  overflow    DRC       area um2   record
-=====  ==========  =======  =========  ==========  =========  ==========  ========  =========  =======================
-s1     synthesis   64       -725.6     -2,191,520  n/a        n/a         n/a       63,545     `001 <001_trial_synthesis.rst>`_
-s2     synthesis   20..32   see record see record  n/a        n/a         n/a       see record `001 <001_trial_synthesis.rst>`_
-p1     placement   64       -26.3      -3,352.7    -6.7       137 edges   n/a       61,879     `002 <002_first_placement.rst>`_
-r1     routed      21       +6.1       0           +21.0/+8.7 0           0         see rec.   `003 <003_first_route.rst>`_
-=====  ==========  =======  =========  ==========  =========  ==========  ========  =========  =======================
+=====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
+run    stage       entries  WNS (ps)   TNS (ps)    hold (ps)    overflow    DRC       area um2   record
+=====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
+s1     synthesis   64       -725.6     -2,191,520  n/a          n/a         n/a       63,545     `001 <001_trial_synthesis.rst>`_
+s2     synthesis   20..32   see rec.   see rec.    n/a          n/a         n/a       see rec.   `001 <001_trial_synthesis.rst>`_
+p1     placement   64       -26.3      -3,352.7    -6.7         137 edges   n/a       61,879     `002 <002_first_placement.rst>`_
+r1     routed      21       +6.1       0           +21.0/+8.7   0           0         see rec.   `003 <003_first_route.rst>`_
+b1     bench       21       n/a        n/a         n/a          n/a         n/a       n/a        `004 <004_full_pass.rst>`_
+w1     sign-off    21       +24.2      0           +20.3/+6.6   0           6,276     61,160     `004 <004_full_pass.rst>`_
+r2     routed      21       +15.4      0           +20.2/+10.8  0           0         61,076     `004 <004_full_pass.rst>`_
+=====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
 
 Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
 is the number of global-route cell edges short of tracks in the congestion estimate after placement.
 
-For r1 the hold column gives SS and FF. Router DRC is the router's own count after detailed routing.
+For r1 and r2 the hold column gives SS and FF. Router DRC is the router's own count after detailed
+routing, except for w1, where it is the sign-off DRC deck's count on a sample of the die. b1 is the
+sign-off command's bench check (twelve runs, all BENCH PASS). w1 is the first whole sign-off run, on
+the layout before the power-grid change, and r2 the layout at RTL freeze.
