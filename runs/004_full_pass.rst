@@ -142,11 +142,25 @@ hold SS / FF (flow)        +21.3 / +7.9 ps              +20.2 / +10.8 ps
 port registers off mean    21.8 ps                      16.6 ps
 SLVT share                 24.4%                        16.4%
 router DRC                 0                            0
-static IR drop VDD / VSS   28.1% / 42.5%                being measured
-sign-off DRC               6,276 width markers          being measured
+static IR drop VDD / VSS   28.1% / 42.5%                58.6% / 64.4%
+sign-off DRC               6,276 width markers          pass (3 of 3, sampled windows)
 =========================  ===========================  ===========================
 
-Still open: IR drop is far over the 3% limit. The worst points are now at the macros (a tag SRAM of
-bank 2 and a line-buffer register file), so the macro grid's path from M9 down to the M4 supply pins
-is the next thing to widen. The mutants check cannot start while the workload run fails on the RTL
+On r2 the sign-off command (``--only structure,size,bench,slack,electrical,power,ir,drc --record``)
+passed size, structure (7 of 7), bench (16 of 16), power (251.8 mW, an estimate), DRC (3 of 3 on
+its sampled windows), electrical (19 of 19) and slack (63 of 63: SS setup +22.2 ps, hold +14.5 ps at SS and +1.1 ps
+at FF, which leaves little margin at the fast corner).
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 2262 s
+           fail drop/VDD: 58.597 % (at most 3), 410 mV at u_bank2.g_quad[2].u_tag.u_macro (105.884, 43.224)
+           fail drop/VSS: 64.353 % (at most 3), 450 mV at u_bank3.g_quad[3].u_sharer.u_macro (337.922, 43.224)
+   PASS  electrical   19 of 19 items passed, 2305 s
+   PASS  slack        63 of 63 items passed, 2307 s
+
+Still open: IR drop is far over the 3% limit, and worse on r2 than on w1. The worst points are at the
+south SRAM row, so the four-cut limit on the macro grid's M5 to M8 stacks, which clears the M6 width
+rule, starves the SRAMs. The next grid needs more M8 over the macros (so that each stack can stay four
+cuts) and a horizontal tie between the M9 straps that keeps V8 spacing. The mutants check cannot start while the workload run fails on the RTL
 as Yosys reads it, although it passes in the RTL simulation and on both netlists.

@@ -26,3 +26,6 @@ For r1 and r2 the hold column gives SS and FF. Router DRC is the router's own co
 routing, except for w1, where it is the sign-off DRC deck's count on a sample of the die. b1 is the
 sign-off command's bench check (twelve runs, all BENCH PASS). w1 is the first whole sign-off run, on
 the layout before the power-grid change, and r2 the layout at RTL freeze.
+
+signoff.csv holds the main figures that the sign-off command's record check compares against. It is
+written by ``signoff run ... --record``, last by the r2 run of record 004.
