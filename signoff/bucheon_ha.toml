@@ -175,3 +175,36 @@ sources.VSS = [
   ["M9", 46.184, 200.0], ["M9", 98.024, 200.0], ["M9", 149.864, 200.0], ["M9", 201.704, 200.0], ["M9", 253.544, 200.0], ["M9", 295.016, 200.0],
   ["M9", 46.184, 250.0], ["M9", 98.024, 250.0], ["M9", 149.864, 250.0], ["M9", 201.704, 250.0], ["M9", 253.544, 250.0], ["M9", 295.016, 250.0]
 ]
+
+# The mutant flow misreads the filter bank's indexed part-selects in its merge, so these planted bank faults stand in for its mutants there
+[[fault]]
+patch = "tests/faults/filter_bank_reject_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_bank_compare_tag_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_bank_tag_merge_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_bank_sharer_merge_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_bank_victim_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_bank_slow_broken_free.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_bank_coarse_pointer_bit5.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_bank_fix_short.patch"
+fails = "bench"
