@@ -35,12 +35,18 @@ export WEST_PIN_MARGIN = 2.0
 
 # Power grid
 export RAIL_WIDTH = 0.018
-export M9_STRAP_WIDTH = 1.6
+export M9_STRAP_WIDTH = 3.0
 export M9_STRAP_SPACING = 1.0
 export MACRO_M8_WIDTH = 1.6
-export MACRO_M8_PITCH = 10.8
+export MACRO_M8_PITCH = 5.4
+export MACRO_GRID_HALO = 0.3
 export MACRO_M5_WIDTH = 0.12
 export MACRO_M5_PITCH = 2.16
+
+# M8 ties: strips over the rails, and bridges between the straps of abutting SRAMs
+export M8_STRIP_WIDTH = 0.224
+export M8_STRIP_REACH = 3.0
+export MACRO_SEAM_BRIDGE = 6.0
 
 # Scan
 export SCAN_CHAINS = 24
