@@ -2199,11 +2199,71 @@ module ha_tb;
     end
   endtask
 
+  // Lines held in every format: exclusive clean and dirty, shared, and five sharers as a coarse vector
+  task automatic hold_lines(input logic [37:0] addrs[$]);
+    m.memory_latency = 32;
+    foreach (addrs[i]) begin
+      if (i < 4) begin
+        m.write_policy[m.line_key(i, addrs[i])] = i % 2;
+        void'(m.must_issue(i, 1, addrs[i]));
+      end else begin
+        for (int c = 0; c < i - 2; c++) begin
+          void'(m.must_issue(4 * c + i, 0, addrs[i]));
+        end
+      end
+    end
+    wait_idle();
+    m.write_policy.delete();
+    m.memory_latency = 128;
+  endtask
+
+  // The first credits wait for the filter clear, which writes one set a cycle
+  task automatic expect_credits_after_clear();
+    int waited;
+    waited = 0;
+    while (ms_req_credit !== 1'b1 && ms_rsp_in_credit !== 1'b1 && ms_dat_in_credit !== 1'b1 && waited <= 3000) begin
+      @(posedge mesh_clk);
+      waited++;
+    end
+    if (waited < 256) begin
+      m.fail($sformatf("first credit %0d cycles after the mesh reset ends, before a filter clear of 256 sets", waited));
+    end
+  endtask
+
+  // The filter is empty after a mesh reset, so a RdUnique of a line held before it snoops no core
+  task automatic expect_lines_forgotten(input logic [37:0] addrs[$]);
+    longint snoops_before;
+    snoops_before = m.snoops_seen;
+    m.memory_latency = 32;
+    foreach (addrs[i]) begin
+      m.snooped_cores.delete(addrs[i]);
+      void'(m.must_issue(48 + i, 1, addrs[i]));
+    end
+    wait_idle();
+    m.memory_latency = 128;
+    foreach (addrs[i]) begin
+      if (m.snooped_cores.exists(addrs[i])) begin
+        m.fail($sformatf("line %h, held before the mesh reset, snoops cores %h after it", addrs[i],
+                         m.snooped_cores[addrs[i]]));
+      end
+    end
+    if (m.snoops_seen != snoops_before) begin
+      m.fail($sformatf("%0d snoops for lines held before the mesh reset", m.snoops_seen - snoops_before));
+    end
+  endtask
+
   task automatic test_reset_mesh();
     logic [31:0] value;
     int outcome;
     int key;
+    logic [37:0] kept[$];
     bring_up();
+
+    // Held lines in sets that the traffic never uses
+    for (int i = 0; i < 8; i++) begin
+      kept.push_back(m.line_at(i % 4, 64 + i, 400 + i));
+    end
+    hold_lines(kept);
 
     // Mid-traffic
     fork
@@ -2211,11 +2271,13 @@ module ha_tb;
       begin
         mesh_cycles(600);
         mesh_reset_pulse(64.0 + $urandom_range(20));
+        expect_credits_after_clear();
         wait_credits();
       end
     join
     finish_traffic();
     expect_clean_logs("after a mesh reset in traffic");
+    expect_lines_forgotten(kept);
 
     // During the reset: mesh-side registers answer ERROR, fabric-side ones work
     assert_mesh_reset();
