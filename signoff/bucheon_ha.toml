@@ -208,3 +208,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/filter_bank_fix_short.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/filter_bank_init_reset_lost.patch"
+fails = "bench"
