@@ -161,19 +161,19 @@ reason = "held steady while the acknowledge is high; the fabric side loads it on
 mode = "func"
 # Feed points from build/flow/4_pdn.def, die 347.436 x 278.370 um (scripts/feed_points.py)
 sources.VDD = [
-  ["M9", 22.848, 25.0], ["M9", 74.688, 25.0], ["M9", 126.528, 25.0], ["M9", 178.368, 25.0], ["M9", 219.840, 25.0], ["M9", 271.680, 25.0], ["M9", 323.520, 25.0],
-  ["M9", 22.848, 75.0], ["M9", 74.688, 75.0], ["M9", 126.528, 75.0], ["M9", 178.368, 75.0], ["M9", 219.840, 75.0], ["M9", 271.680, 75.0], ["M9", 323.520, 75.0],
-  ["M9", 22.848, 125.0], ["M9", 74.688, 125.0], ["M9", 126.528, 125.0], ["M9", 178.368, 125.0], ["M9", 219.840, 125.0], ["M9", 271.680, 125.0], ["M9", 323.520, 125.0],
-  ["M9", 22.848, 175.0], ["M9", 74.688, 175.0], ["M9", 126.528, 175.0], ["M9", 178.368, 175.0], ["M9", 219.840, 175.0], ["M9", 271.680, 175.0], ["M9", 323.520, 175.0],
-  ["M9", 22.848, 225.0], ["M9", 74.688, 225.0], ["M9", 126.528, 225.0], ["M9", 178.368, 225.0], ["M9", 219.840, 225.0], ["M9", 271.680, 225.0], ["M9", 323.520, 225.0],
-  ["M9", 22.848, 275.0], ["M9", 74.688, 275.0], ["M9", 126.528, 275.0], ["M9", 178.368, 275.0], ["M9", 219.840, 275.0], ["M9", 271.680, 275.0], ["M9", 323.520, 275.0]
+  ["M9", 22.948, 25.0], ["M9", 74.788, 25.0], ["M9", 126.628, 25.0], ["M9", 178.468, 25.0], ["M9", 219.940, 25.0], ["M9", 271.780, 25.0], ["M9", 323.620, 25.0],
+  ["M9", 22.948, 75.0], ["M9", 74.788, 75.0], ["M9", 126.628, 75.0], ["M9", 178.468, 75.0], ["M9", 219.940, 75.0], ["M9", 271.780, 75.0], ["M9", 323.620, 75.0],
+  ["M9", 22.948, 125.0], ["M9", 74.788, 125.0], ["M9", 126.628, 125.0], ["M9", 178.468, 125.0], ["M9", 219.940, 125.0], ["M9", 271.780, 125.0], ["M9", 323.620, 125.0],
+  ["M9", 22.948, 175.0], ["M9", 74.788, 175.0], ["M9", 126.628, 175.0], ["M9", 178.468, 175.0], ["M9", 219.940, 175.0], ["M9", 271.780, 175.0], ["M9", 323.620, 175.0],
+  ["M9", 22.948, 225.0], ["M9", 74.788, 225.0], ["M9", 126.628, 225.0], ["M9", 178.468, 225.0], ["M9", 219.940, 225.0], ["M9", 271.780, 225.0], ["M9", 323.620, 225.0],
+  ["M9", 22.948, 275.0], ["M9", 74.788, 275.0], ["M9", 126.628, 275.0], ["M9", 178.468, 275.0], ["M9", 219.940, 275.0], ["M9", 271.780, 275.0], ["M9", 323.620, 275.0]
 ]
 sources.VSS = [
-  ["M9", 46.184, 50.0], ["M9", 98.024, 50.0], ["M9", 149.864, 50.0], ["M9", 201.704, 50.0], ["M9", 253.544, 50.0], ["M9", 295.016, 50.0],
-  ["M9", 46.184, 100.0], ["M9", 98.024, 100.0], ["M9", 149.864, 100.0], ["M9", 201.704, 100.0], ["M9", 253.544, 100.0], ["M9", 295.016, 100.0],
-  ["M9", 46.184, 150.0], ["M9", 98.024, 150.0], ["M9", 149.864, 150.0], ["M9", 201.704, 150.0], ["M9", 253.544, 150.0], ["M9", 295.016, 150.0],
-  ["M9", 46.184, 200.0], ["M9", 98.024, 200.0], ["M9", 149.864, 200.0], ["M9", 201.704, 200.0], ["M9", 253.544, 200.0], ["M9", 295.016, 200.0],
-  ["M9", 46.184, 250.0], ["M9", 98.024, 250.0], ["M9", 149.864, 250.0], ["M9", 201.704, 250.0], ["M9", 253.544, 250.0], ["M9", 295.016, 250.0]
+  ["M9", 47.684, 50.0], ["M9", 99.524, 50.0], ["M9", 151.364, 50.0], ["M9", 203.204, 50.0], ["M9", 255.044, 50.0], ["M9", 296.516, 50.0],
+  ["M9", 47.684, 100.0], ["M9", 99.524, 100.0], ["M9", 151.364, 100.0], ["M9", 203.204, 100.0], ["M9", 255.044, 100.0], ["M9", 296.516, 100.0],
+  ["M9", 47.684, 150.0], ["M9", 99.524, 150.0], ["M9", 151.364, 150.0], ["M9", 203.204, 150.0], ["M9", 255.044, 150.0], ["M9", 296.516, 150.0],
+  ["M9", 47.684, 200.0], ["M9", 99.524, 200.0], ["M9", 151.364, 200.0], ["M9", 203.204, 200.0], ["M9", 255.044, 200.0], ["M9", 296.516, 200.0],
+  ["M9", 47.684, 250.0], ["M9", 99.524, 250.0], ["M9", 151.364, 250.0], ["M9", 203.204, 250.0], ["M9", 255.044, 250.0], ["M9", 296.516, 250.0]
 ]
 
 # The mutant flow misreads the filter bank's indexed part-selects in its merge, so these planted bank faults stand in for its mutants there
