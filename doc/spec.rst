@@ -612,6 +612,17 @@ of the 0.63 V at the slow corner. The macros take 32 x 2.0 + 8 x 0.8 =
 70.4 mW, all active, and the cells add the power that the sustained workload
 gives.
 
+The M9 straps come in VDD and VSS pairs, 3 um wide and 1 um apart, every
+10.368 um (a quarter of the SRAM pair pitch), with one pair centred on each
+channel between facing SRAMs. Only one strap in five of each net lies under a
+feed point, so M8 ties the straps together. Over the rows, each rail carries
+a 0.224 um M8 strip on its own net, which touches only the pads of that
+rail's via stacks, so the strips add no cut and need only the narrow-wire
+spacing. Over the SRAMs, the macro grids carry 1.6 um M8 straps every 5.4 um,
+bridged across the seams between back-to-back SRAMs. Without these ties the
+drop was about 60%, because the unfed straps reached a fed one only through
+the rails.
+
 Clock tree
 ----------
 
