@@ -17,6 +17,9 @@ r1     routed      21       +6.1       0           +21.0/+8.7   0           0   
 b1     bench       21       n/a        n/a         n/a          n/a         n/a       n/a        `004 <004_full_pass.rst>`_
 w1     sign-off    21       +24.2      0           +20.3/+6.6   0           6,276     61,160     `004 <004_full_pass.rst>`_
 r2     routed      21       +15.4      0           +20.2/+10.8  0           0         61,076     `004 <004_full_pass.rst>`_
+w2     sign-off    21       +22.2      0           +14.5/+1.1   0           pass      61,076     `005 <005_power_grid_and_whole_run.rst>`_
+r3     routed      21       +6.5       0           +26.7/+9.4   0           0         61,043     `005 <005_power_grid_and_whole_run.rst>`_
+f3     sign-off    21       +17.8      0           +30.5/+9.3   0           n/a       61,043     `005 <005_power_grid_and_whole_run.rst>`_
 =====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
 
 Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
@@ -25,7 +28,10 @@ is the number of global-route cell edges short of tracks in the congestion estim
 For r1 and r2 the hold column gives SS and FF. Router DRC is the router's own count after detailed
 routing, except for w1, where it is the sign-off DRC deck's count on a sample of the die. b1 is the
 sign-off command's bench check (twelve runs, all BENCH PASS). w1 is the first whole sign-off run, on
-the layout before the power-grid change, and r2 the layout at RTL freeze.
+the layout before the power-grid change, and r2 the layout at RTL freeze. w2 is the whole run on r2,
+which the machine's memory stopped in its timing audit. r3 is the layout with the rebuilt power grid
+(same netlist and floorplan), and f3 the sign-off command's layout, timing and IR checks on it.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
-written by ``signoff run ... --record``, last by the r2 run of record 004.
+written by ``signoff run ... --record``, last by the r2 run of record 004; the whole run on r3 (w3)
+writes it when it ends.
