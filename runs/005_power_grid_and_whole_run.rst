@@ -156,9 +156,14 @@ The whole run on r3 (w3)
 ========================
 
 ``signoff run signoff/bucheon_ha.toml -j 8 -D flow=build/flow3 --record`` on r3 (a build of the
-current commit in its own folder), started alone on the machine.
+current commit in its own folder), with a CI run and small layout trials beside it in its first
+hour.
 
-State at 01:30 UTC, 32 minutes in:
+State at 02:22 UTC, 84 minutes in. The timing audit of the mbist and shift modes had then queried
+1,828 and 1,955 of the 3,807 ports before the exceptions, at 30 to 80 ports a minute, and has the
+same pass after them to make; the func audit had not started. At that rate the run needs several
+more hours, more than this session had left, so its verdict and its record of the figures are not
+in this record.
 
 ===========  ============  ==========================================
 check        result        items or reason
@@ -181,14 +186,14 @@ grid         pass          7 of 7 items passed
 routing      not reported  still running when this record was written
 antenna      n/a           the kit has no antenna rules
 power        pass          4 of 4 items passed
-ir           not reported  still running when this record was written
+ir           open          0 of 2 items passed
 drc          pass          3 of 3 items passed
 lvs          pass          7 of 7 items passed
-corners      not reported  still running when this record was written
-parasitics   not reported  still running when this record was written
-slack        not reported  still running when this record was written
+corners      pass          14 of 14 items passed
+parasitics   pass          3 of 3 items passed
+slack        pass          63 of 63 items passed
 clocks       not reported  still running when this record was written
-electrical   not reported  still running when this record was written
+electrical   pass          19 of 19 items passed
 sdc          not reported  still running when this record was written
 constrained  not reported  still running when this record was written
 exceptions   not reported  still running when this record was written
@@ -198,7 +203,6 @@ goals        not reported  still running when this record was written
 faults       not reported  still running when this record was written
 record       not reported  still running when this record was written
 ===========  ============  ==========================================
-
 
 Planted faults in the filter bank
 =================================
@@ -224,6 +228,8 @@ Still open
   example narrow macro straps (under 0.5 um they need only 0.04 um of spacing) in place of the
   1.6 um ones, and checking the gain on the estimate before routing.
 - The mutants check ('tool:' row); the planted faults stand in for it in the filter bank only.
-- The whole run's timing audit (sdc, constrained, clocks, exceptions) needs about two hours a mode at
-  the rate seen in w2, and the record and goals checks come after it.
+- The whole run's timing audit (sdc, constrained, clocks, exceptions) needs one to two hours a mode
+  for each of its two passes, so a whole run takes five hours or more. It has to be started on its
+  own at the beginning of a session to end within it; w3's verdict, routing, faults, goals and
+  record are not in this record.
 - The limits' cell count (164,000 against the specification's 82,000), listed as pending.
