@@ -43,8 +43,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 # Macro grids: M5 across the SRAMs' M4 supply pins, M8 across M5, joined to the M9 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} \
-  -halo $::env(MACRO_GRID_HALO)
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x128 -halo $::env(MACRO_GRID_HALO)
 add_pdn_stripe -grid macros -layer M5 -width $::env(MACRO_M5_WIDTH) -pitch $::env(MACRO_M5_PITCH) \
   -offset [expr {$::env(MACRO_M5_PITCH) / 4.0}]
 add_pdn_stripe -grid macros -layer M8 -width $::env(MACRO_M8_WIDTH) -pitch $::env(MACRO_M8_PITCH) \
@@ -53,6 +52,34 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # At most four cuts along M5, so that the stack's M6 pad stays within 0.64 um
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The register files sit among the rows, where the rails' M8 strips carry the current sideways to the
+# fed M9 straps. Their M8 therefore repeats the strips, on the rails' tracks and nets, so that each
+# strip runs on across the macro. pdngen counts a macro's offset from its lower edge, and the macros'
+# edges fall on different points of the row grid, so there is one grid for each point.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rail_origin [[$block getCoreArea] yMin]
+set rf_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  set first_ground [expr {($rail_origin - [[$inst getBBox] yMin]) % (2 * $row_height)}]
+  # pdngen matches -instances as patterns
+  dict lappend rf_groups $first_ground [string map [list "\\" "\\\\" "\[" "\\\[" "\]" "\\\]"] [$inst getName]]
+}
+set strip_width $::env(M8_STRIP_WIDTH)
+set rail_pitch [expr {2.0 * $row_height / $dbu}]
+foreach first_ground [dict keys $rf_groups] {
+  set grid "register_files_$first_ground"
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [dict get $rf_groups $first_ground] \
+    -halo $::env(MACRO_GRID_HALO) -starts_with GROUND
+  add_pdn_stripe -grid $grid -layer M5 -width $::env(MACRO_M5_WIDTH) -pitch $::env(MACRO_M5_PITCH) \
+    -offset [expr {$::env(MACRO_M5_PITCH) / 4.0}]
+  add_pdn_stripe -grid $grid -layer M8 -width $strip_width -pitch $rail_pitch \
+    -spacing [expr {$rail_pitch / 2.0 - $strip_width}] -offset [expr {$first_ground / double($dbu)}]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 1
+  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
 
 pdngen -failed_via_report $::env(FLOW_BUILD)/reports/4_pdn_failed_vias.rpt
 # M8 ties
@@ -64,9 +91,10 @@ pdngen -failed_via_report $::env(FLOW_BUILD)/reports/4_pdn_failed_vias.rpt
 set tech [ord::get_db_tech]
 set m2 [$tech findLayer M2]
 set m8 [$tech findLayer M8]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set half [expr {round($::env(M8_STRIP_WIDTH) / 2.0 * $dbu)}]
 set wide_space [expr {round(1.0 * $dbu)}]
+set narrow_space [expr {round(0.04 * $dbu)}]
+set wide_min [expr {round(0.5 * $dbu)}]
 set end_space [expr {round(0.1 * $dbu)}]
 set pad_space [expr {round(0.06 * $dbu)}]
 set reach [expr {round(($::env(MACRO_HALO) + $::env(M8_STRIP_REACH)) * $dbu)}]
@@ -150,6 +178,7 @@ foreach name {VDD VSS} {
 }
 set removed 0
 set dropped 0
+set taken_out [dict create]
 dict for {key boxes} $stack_parts {
   lassign $key name row x
   if {![dict exists $arrays $row]} continue
@@ -192,11 +221,14 @@ dict for {key boxes} $stack_parts {
     if {$x < $rx1 || $x > $rx2} continue
     foreach other_key [dict keys $stack_parts [list $name $row *]] {
       set other_x [lindex $other_key 2]
-      if {$other_x != $x && $other_x >= $rx1 && $other_x <= $rx2} { incr others }
+      if {[dict exists $taken_out $other_key]} continue
+      # Parts of one stack may differ in centre by a unit or so
+      if {abs($other_x - $x) > $dbu && $other_x >= $rx1 && $other_x <= $rx2} { incr others }
     }
   }
   if {$others == 0} continue
   foreach box $boxes { odb::dbSBox_destroy $box }
+  dict set taken_out $key 1
   incr dropped
 }
 puts "pdn: $removed rail stacks end in a macro strap, $dropped taken out"
@@ -286,14 +318,17 @@ foreach name {VDD VSS} {
         # A strip wholly inside a strap of its net merges into it; one that overlaps only in part would
         # widen the strap towards its neighbours
         if {$other eq $name && $y - $half >= $ky1 && $y + $half <= $ky2} continue
-        if {$y - $half >= $ky2 + $wide_space || $y + $half <= $ky1 - $wide_space} continue
+        set space [expr {$ky2 - $ky1 >= $wide_min ? $wide_space : $narrow_space}]
+        if {$y - $half >= $ky2 + $space || $y + $half <= $ky1 - $space} continue
         set kx1 [expr {$kx1 - $end_space}]
         set kx2 [expr {$kx2 + $end_space}]
       } else {
         if {$other eq $name} continue
-        if {$y - $half >= $ky2 + $pad_space || $y + $half <= $ky1 - $pad_space} continue
-        set kx1 [expr {$kx1 - $pad_space}]
-        set kx2 [expr {$kx2 + $pad_space}]
+        # A rail stack's pad is short, so it keeps a little more room than a pad as tall as a strip
+        set space [expr {$ky2 - $ky1 >= 2 * $half ? $narrow_space : $pad_space}]
+        if {$y - $half >= $ky2 + $space || $y + $half <= $ky1 - $space} continue
+        set kx1 [expr {$kx1 - $space}]
+        set kx2 [expr {$kx2 + $space}]
       }
       set cut {}
       foreach piece $pieces {
@@ -318,6 +353,102 @@ foreach name {VDD VSS} {
   }
 }
 puts "pdn: $strips M8 strips over the rails"
+
+# Full V8 rows under the M9 straps
+# A rail stack is four cuts wide to keep its M6 and M7 pads narrow, but its V8 joins two layers that
+# carry power only, so where a strip runs under a strap of its net the V8 row spans the strap.
+set m9 [$tech findLayer M9]
+set cut [expr {round(0.04 * $dbu)}]
+set cut_pitch [expr {round(0.114 * $dbu)}]
+proc v8_row {block tech count cut spacing} {
+  set name "v8_row_$count"
+  set via [$block findVia $name]
+  if {$via ne "NULL"} { return $via }
+  set via [odb::dbVia_create $block $name]
+  set params [odb::dbViaParams]
+  $params setBottomLayer [$tech findLayer M8]
+  $params setCutLayer [$tech findLayer V8]
+  $params setTopLayer [$tech findLayer M9]
+  $params setXCutSize $cut
+  $params setYCutSize $cut
+  $params setXCutSpacing $spacing
+  $params setYCutSpacing $spacing
+  $params setNumCutRows 1
+  $params setNumCutCols $count
+  $via setViaParams $params
+  return $via
+}
+
+# Every V8 cut on the die, by row, so that a wider row keeps its spacing to a macro's via arrays
+set v8_boxes [dict create]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+      if {[$via getBottomLayer] ne $m8} continue
+      set low [expr {int(floor(([$box yMin] - $v8_space) / double($row_height)))}]
+      set high [expr {int(ceil(([$box yMax] + $v8_space) / double($row_height)))}]
+      for {set row $low} {$row <= $high} {incr row} {
+        dict lappend v8_boxes $row [list $box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set widened 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set straps {}
+  set strip_boxes {}
+  set stack_vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        if {[$via getBottomLayer] eq $m8 && [$box yMax] - [$box yMin] <= $row_height / 2} { lappend stack_vias $box }
+      } elseif {[$box getTechLayer] eq $m9} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      } elseif {[$box getTechLayer] eq $m8 && [$box yMax] - [$box yMin] == 2 * $half} {
+        lappend strip_boxes [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach box $stack_vias {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set strap ""
+    foreach candidate $straps {
+      if {$x > [lindex $candidate 0] && $x < [lindex $candidate 1]} { set strap $candidate; break }
+    }
+    set strip ""
+    foreach candidate $strip_boxes {
+      lassign $candidate sx1 sx2 sy
+      if {$sy == $y && $x > $sx1 && $x < $sx2} { set strip $candidate; break }
+    }
+    if {$strap eq "" || $strip eq ""} continue
+    set left [expr {max([lindex $strap 0], [lindex $strip 0])}]
+    set right [expr {min([lindex $strap 1], [lindex $strip 1])}]
+    set row [expr {round($y / double($row_height))}]
+    foreach other [expr {[dict exists $v8_boxes $row] ? [dict get $v8_boxes $row] : {}}] {
+      lassign $other other_box ox1 oy1 ox2 oy2
+      if {$other_box eq $box} continue
+      if {$oy1 >= $y + $cut / 2 + $v8_space || $oy2 <= $y - $cut / 2 - $v8_space} continue
+      if {$ox2 <= $x} {
+        set left [expr {max($left, $ox2 + $v8_space)}]
+      } elseif {$ox1 >= $x} {
+        set right [expr {min($right, $ox1 - $v8_space)}]
+      }
+    }
+    set count [expr {($right - $left - $cut) / $cut_pitch + 1}]
+    if {$count <= 4} continue
+    set centre [expr {($left + $right) / 2}]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $wire [v8_row $block $tech $count $cut [expr {$cut_pitch - $cut}]] $centre $y STRIPE
+    incr widened
+  }
+}
+puts "pdn: $widened rail stacks with a full V8 row"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
