@@ -157,8 +157,8 @@ take 70.4 mW all active, and the cells add their workload power.
 
 The M9 straps run the full height of the die in VDD and VSS pairs, 3 um wide
 and 1 um apart, every 10.368 um; the first VDD strap is centred at
-x = 2.212 um. M8 is used by the block's own ties over the whole die, so the
-chip grid joins the block on M9 or above only. The feed points that the drop
+x = 2.212 um. M8 is used by the block's own ties over the whole die, over the
+register files included, so the chip grid joins the block on M9 or above only. The feed points that the drop
 figures assume are listed in the sign-off configuration's power section.
 
 Hand-off views

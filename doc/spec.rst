@@ -619,9 +619,15 @@ feed point, so M8 ties the straps together. Over the rows, each rail carries
 a 0.224 um M8 strip on its own net, which touches only the pads of that
 rail's via stacks, so the strips add no cut and need only the narrow-wire
 spacing. Over the SRAMs, the macro grids carry 1.6 um M8 straps every 5.4 um,
-bridged across the seams between back-to-back SRAMs. Without these ties the
-drop was about 60%, because the unfed straps reached a fed one only through
-the rails.
+bridged across the seams between back-to-back SRAMs. The register files sit
+among the rows, so their macro grids repeat the strips instead, on the rails'
+tracks and nets, and each strip runs on across the macro. Where a strip
+passes under an M9 strap of its net, a row of V8 cuts spans the strap.
+Without these ties the drop was about 60% (layout r2 in the runs table),
+because the unfed straps reached a fed one only through the rails. With the
+1.6 um straps over the register files as well, it was 3.2% on VDD and 3.7% on
+VSS (run f3), since those straps broke the strips of the west band, where the
+port registers draw the most current.
 
 Clock tree
 ----------
