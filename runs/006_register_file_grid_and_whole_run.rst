@@ -84,6 +84,8 @@ t2     as t1, and the register-file lines                     1.56% / 2.13%    0
 t3     3 um M9, V8 rows and the register-file lines (r4)      1.86% / 2.40%    0
 =====  =====================================================  ===============  ============
 
+t4 and t5, below, are trials on r4's grid about its SLVT share and were not judged for IR.
+
 Drawn at 4.184 um, the M9 pairs overlap the macros beside a channel, the macro grids' M8 then runs
 on over the rows, and pdngen leaves out the rail stacks under it, which cut 20 VDD rails and 256
 VSS rails off. Widening the straps after the vias were placed avoided that, and the 3 router DRC
@@ -110,9 +112,14 @@ static IR drop VDD / VSS   3.21% / 3.67% (f3)            see w5 below
 The SLVT share rose because the power recovery after the repair at global routing resized no cell
 on r4, where on r3 it gave 16,457 cells back (10,162 of them to a slower threshold). Setup repair
 at global routing had 655 endpoints to mend on r4 against 446 on r3, and recovery then found no
-cell to give back. The share stays within the specification's 25% by 0.1 point. A second recovery
-pass after hold repair is the next thing to try, with the SLVT share and power of both layouts
-compared.
+cell to give back. The share stays within the specification's 25% by 0.1 point. Two trials on r4's
+grid looked for the cause. A second recovery pass after hold repair (t4) also resized no cell
+(24.9% again). Taking out two of every three of the register files' single-cut M5 to M8 stacks
+(t5), whose M6 and M7 pads stand in the port band's routing, left 484 endpoints to mend at global
+routing, but recovery again resized nothing, and the share came to 26.2%, which our floorplan check
+fails. The recovery step gives no reason when it resizes nothing, so the next step is a Vt recovery
+of our own after routing (a swap to LVT or RVT wherever the slack allows it, which needs no new
+routing), judged on SLVT share, slack and power.
 
 The whole run on r3 (w4)
 ========================

@@ -23,6 +23,8 @@ f3     sign-off    21       +17.8      0           +30.5/+9.3   0           n/a 
 t1     routed      21       +20.0      0           n/a/+6.5     0           3         see rec.   `006 <006_register_file_grid_and_whole_run.rst>`_
 t2     routed      21       +15.5      0           n/a/+4.1     0           0         see rec.   `006 <006_register_file_grid_and_whole_run.rst>`_
 r4     routed      21       +14.8      0           +20.9/+6.9   0           0         61,073     `006 <006_register_file_grid_and_whole_run.rst>`_
+t4     routed      21       +14.3      0           n/a/+9.4     0           0         see rec.   `006 <006_register_file_grid_and_whole_run.rst>`_
+t5     routed      21       +5.0       0           n/a/+6.7     0           0         see rec.   `006 <006_register_file_grid_and_whole_run.rst>`_
 w4     sign-off    21       +17.8      0           +30.5/+9.3   0           pass      61,043     `006 <006_register_file_grid_and_whole_run.rst>`_
 w5     sign-off    21       +21.8      0           +20.5/+6.6   0           pass      61,073     `006 <006_register_file_grid_and_whole_run.rst>`_
 f4     sign-off    21       n/a        n/a         n/a          0           n/a       61,073     `006 <006_register_file_grid_and_whole_run.rst>`_
@@ -37,7 +39,8 @@ sign-off command's bench check (twelve runs, all BENCH PASS). w1 is the first wh
 the layout before the power-grid change, and r2 the layout at RTL freeze. w2 is the whole run on r2,
 which the machine's memory stopped in its timing audit. r3 is the layout with the rebuilt power grid
 (same netlist and floorplan), and f3 the sign-off command's layout, timing and IR checks on it.
-t1 and t2 are power-grid trials (the hold column gives only the router's own figure at routing), r4
+t1 and t2 are power-grid trials and t4 and t5 trials about the SLVT share (the hold column gives
+only the router's own figure at routing), r4
 the layout with the register files' M8 lines, w4 the whole run on r3 that was stopped for w5, w5
 the whole run on r4, and f4 the sign-off command's IR, routing and faults checks on r4.
 
