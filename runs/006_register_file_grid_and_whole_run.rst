@@ -21,12 +21,12 @@ under 12 mV, so the whole band was high and the register files only about 1 mV a
 neighbours. The west VSS bumps stand at x = 47.7 um, so the band's current has to travel east on
 M8 for up to 45 um before an M9 strap takes it to a bump.
 
-Halving one layer's resistance at a time in our own estimate (OpenROAD's grid analysis with the
+Scaling one layer's resistance at a time in our own estimate (OpenROAD's grid analysis with the
 kit's resistances, the sign-off power table of f3 and the same feed points, which read r3 at 3.72%
 for VSS) gave:
 
 ==========================  ============
-halved                      VSS estimate
+resistance x 0.5 of         VSS estimate
 ==========================  ============
 nothing                     3.72%
 M1 and M2 (rails)           3.70%
