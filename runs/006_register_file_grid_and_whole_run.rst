@@ -176,6 +176,13 @@ sdc, constrained, clocks, exceptions, record     not     the timing audit had no
    PASS  power        4 of 4 items passed, 2200 s
            pass total: 252.6 mW on the run test=workload, mode func, corner TT
 
+What the run left out, from its notes: drc ran its deck on 196 of the die's 980 windows (other
+draws need --seed) and does not judge 169,795 markers in 19 rules that stock blocks also break; lvs
+traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck; rtl rests 6 of
+42,851 compare points (``u_egress.job_count``) on 20,000 random cycles; equiv and rtl compare with
+``scan_en`` at 0; the bench's runs took 46 s, over the 40 s after which the command notes that
+gatesim and mutants slow down.
+
 The timing audit queries each of the 3,807 ports of every mode twice, before and after the
 exceptions. The command ran two modes' audits at a time, both in w5 (-j 12, nothing else running
 when they began, 36 minutes in) and in w4 (-j 8, with layout trials beside it), and held the third
