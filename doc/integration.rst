@@ -157,9 +157,12 @@ take 70.4 mW all active, and the cells add their workload power.
 
 The M9 straps run the full height of the die in VDD and VSS pairs, 3 um wide
 and 1 um apart, every 10.368 um; the first VDD strap is centred at
-x = 2.212 um. M8 is used by the block's own ties over the whole die, over the
-register files included, so the chip grid joins the block on M9 or above only. The feed points that the drop
-figures assume are listed in the sign-off configuration's power section.
+x = 2.212 um. M8 is used by the block's own ties over the whole die, the
+register files included, so the chip grid joins the block on M9 or above
+only. The feed points that the drop figures assume are listed in the sign-off
+configuration's power section. With them the block's drop is 2.04% on VDD and
+2.48% on VSS (run f4 in the runs table, an estimate on the specification's
+macro powers).
 
 Hand-off views
 ==============
