@@ -186,11 +186,21 @@ gatesim and mutants slow down.
 The timing audit queries each of the 3,807 ports of every mode twice, before and after the
 exceptions. The command ran two modes' audits at a time, both in w5 (-j 12, nothing else running
 when they began, 36 minutes in) and in w4 (-j 8, with layout trials beside it), and held the third
-mode, ir and routing until one of them ended. At 05:31 UTC, 100 minutes in, the audits had made
-2,773 (func) and 2,948 (shift) of the 3,807 queries of their first pass, at rates that ranged from
-about 25 to 80 ports a minute with the kind of port; mbist had not started. The command's ir,
-routing, faults and goals waited for the audit in both runs, so they were run on their own on the
-same layout.
+mode, ir and routing until one of them ended. Times of the audit in w5 (UTC):
+
+========  ===========================  ===========================  ===========================
+mode      first pass (3,807 ports)     second pass                  rate, ports a minute
+========  ===========================  ===========================  ===========================
+func      04:27 to 05:47               05:47 to about 07:15         25 to 83
+shift     04:27 to about 05:45         05:45 to 06:50               25 to 81
+mbist     06:50 to about 07:55         07:55 to (1,633 at 08:26)    about 46 to 54
+========  ===========================  ===========================  ===========================
+
+ir passed in w5 too, at 11,975 s, with the same figures as f4. At 08:26 UTC, 4 h 35 min in, the
+mbist audit was the only job running, and routing, faults, goals, sdc, constrained, clocks,
+exceptions and record had not reported. At its rate the run would end after 09:10 UTC, which is
+after this record had to be written; its verdict is not in this record. The command's ir, routing,
+faults and goals wait for the audit, so they were also run on their own on the same layout.
 
 The partial runs on r4 (f4, f5)
 ===============================
@@ -229,8 +239,11 @@ in a fresh clone with an empty HOME) passed 14 of 14 at commit 1db381c in 863 s.
 Still open
 ==========
 
-- The whole run's timing audit (sdc, constrained, clocks, exceptions) and record: w5 is still running
-  as this record is written.
+- The whole run's verdict: w5 was still in the mbist audit when this record was written, so sdc,
+  constrained, clocks, exceptions, routing, faults, goals and record are not yet judged by a whole
+  run on r4 (routing, faults and goals passed in f4 and f5, and sdc, constrained and exceptions
+  pass in CI's early run on the placed design). A whole run takes about five to six hours here,
+  so it must be the first thing started in a session, with nothing else on the machine.
 - The mutants check ('tool:' row); the planted faults stand in for it in the filter bank only.
 - The SLVT share of r4 (24.9% against 25%), for the reason above.
 - The limits' cell count (164,000 against the specification's 82,000), listed as pending.
