@@ -196,11 +196,23 @@ shift     04:27 to about 05:45         05:45 to 06:50               25 to 81
 mbist     06:50 to about 07:55         07:55 to (1,633 at 08:26)    about 46 to 54
 ========  ===========================  ===========================  ===========================
 
-ir passed in w5 too, at 11,975 s, with the same figures as f4. At 08:26 UTC, 4 h 35 min in, the
-mbist audit was the only job running, and routing, faults, goals, sdc, constrained, clocks,
-exceptions and record had not reported. At its rate the run would end after 09:10 UTC, which is
-after this record had to be written; its verdict is not in this record. The command's ir, routing,
-faults and goals wait for the audit, so they were also run on their own on the same layout.
+The run ended at 09:15 UTC, 5 h 24 min in, with ``SIGNOFF FAIL bucheon_ha (not signed off): 27
+passed; failed: sdc; open: mutants``, the first whole run of the project to end. ir (2.04% /
+2.48%), exceptions 3 of 3, clocks 24 of 24, constrained 26 of 26, routing 6 of 6, faults and goals 3
+of 3 passed, and record wrote 19 figures to runs/signoff.csv. sdc failed 5 of 33 items:
+
+.. code-block:: text
+
+   FAIL  sdc          28 of 33 items passed, 18562 s
+           fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 21 more: [-0.3763, -0.1963] ns against the mean clock arrival at SS (min at most 0, max at least 0.18)
+           fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 21 more: [0.3763, 0.5563] ns against the mean clock arrival at SS (min at most 0, max at least 0.18)
+           (the same for mbist, and output_delay/shift up to 1.376 ns)
+
+The scan ports' delays in constraints/scan.sdc count from the ideal clock edge, while every other
+port's budget (constraints/budgets.sdc) counts from the registers' mean clock arrival, so against
+that arrival they are off by the 376 ps of insertion delay. The fix is to offset them the way the
+budgets do. Since the flow reads the same file, that changes a flow input, and the layout and the
+whole run have to be made again; it is listed as pending (bucheon_ha:sdc).
 
 The partial runs on r4 (f4, f5)
 ===============================
@@ -239,11 +251,9 @@ in a fresh clone with an empty HOME) passed 14 of 14 at commit 1db381c in 863 s.
 Still open
 ==========
 
-- The whole run's verdict: w5 was still in the mbist audit when this record was written, so sdc,
-  constrained, clocks, exceptions, routing, faults, goals and record are not yet judged by a whole
-  run on r4 (routing, faults and goals passed in f4 and f5, and sdc, constrained and exceptions
-  pass in CI's early run on the placed design). A whole run takes about five to six hours here,
-  so it must be the first thing started in a session, with nothing else on the machine.
+- sdc: the scan ports' delays do not count from the mean clock arrival (5 of 33 items, pending).
+  A whole run takes about five and a half hours here, so the next one must be the first thing
+  started in a session.
 - The mutants check ('tool:' row); the planted faults stand in for it in the filter bank only.
 - The SLVT share of r4 (24.9% against 25%), for the reason above.
 - The limits' cell count (164,000 against the specification's 82,000), listed as pending.

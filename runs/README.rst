@@ -45,5 +45,4 @@ the layout with the register files' M8 lines, w4 the whole run on r3 that was st
 the whole run on r4, and f4 the sign-off command's IR, routing and faults checks on r4.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
-written by ``signoff run ... --record``, last by the run on r2 of record 004. The whole runs on r3 and r4
-(w4, w5) did not end, so it has not been written since.
+written by ``signoff run ... --record``, last by the whole run on r4 (w5).
