@@ -76,5 +76,11 @@ export ROUTE_SETUP_LIMIT = -45
 export ROUTED_SETUP_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 3
 
-# Final: fillers of every flavour, and the layout netlist
+# Final: Vt recovery, then fillers of every flavour and the layout netlist
+# Recovery stops at 22% SLVT, which leaves three points under the limit for ECO repair. It starts at
+# 60 ps of setup slack and keeps 40 ps on every path through a swapped cell, well clear of the
+# few picoseconds by which the flow's extraction and sign-off's differ.
+export VT_RECOVERY_SHARE = 22
+export VT_RECOVERY_START = 60
+export VT_RECOVERY_FLOOR = 40
 export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*

@@ -2,6 +2,74 @@
 source $::env(FLOW_DIR)/libraries.tcl
 load_stage $::env(STAGE_IN)
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Vt recovery on the extracted wires
+# Setup repair takes SLVT freely, and power recovery on the global routes gives little of it back, so
+# cells with spare slack return to LVT here, most slack first. The two flavours share one layout, so
+# the routing stands. A swap that leaves less than the floor on any path through the cell is undone.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+proc worst_slacks {inst} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $setup} {
+      set setup $slack
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $hold} {
+      set hold $slack
+    }
+  }
+  return [list $setup $hold]
+}
+
+set logic 0
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master] || [string match DECAP* $master] || ![regexp {_(L|R|SL)$} $master]} continue
+  incr logic
+  if {![string match *_SL $master]} continue
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  if {!$clocked} {
+    lappend candidates [list [lindex [worst_slacks $inst] 0] [$inst getName]]
+  }
+}
+
+set slvt [llength $candidates]
+set target [expr {int($::env(VT_RECOVERY_SHARE) * $logic / 100.0)}]
+set swapped 0
+set undone 0
+foreach candidate [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]] {
+  lassign $candidate slack name
+  if {$slvt <= $target || $slack < $::env(VT_RECOVERY_START)} break
+  set inst [$block findInst $name]
+  set fast [$inst getMaster]
+  set slow [[ord::get_db] findMaster [regsub {_SL$} [$fast getName] _L]]
+  if {$slow eq "NULL"} continue
+  $inst swapMaster $slow
+  lassign [worst_slacks $inst] setup hold
+  if {$setup < $::env(VT_RECOVERY_FLOOR) || $hold < $::env(ROUTED_HOLD_MARGIN)} {
+    $inst swapMaster $fast
+    incr undone
+  } else {
+    incr slvt -1
+    incr swapped
+  }
+}
+puts [format "final: Vt recovery swapped %d cells to LVT, undid %d, SLVT now %d of %d cells (%.1f%%)" \
+  $swapped $undone $slvt $logic [expr {100.0 * $slvt / $logic}]]
+report_worst_slack -max
+report_worst_slack -min
 
 # Every gap of the rows gets a filler; they carry only the rails
 filler_placement $::env(FILL_CELLS)
@@ -18,7 +86,6 @@ close $report
 puts "final: $violations router DRC violations"
 
 # Nets without wires, supply pins on no net, and macros that are loose or off the die
-set block [ord::get_db_block]
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
