@@ -183,3 +183,11 @@ SDC           ``func``, ``mbist`` and ``shift`` mode constraints
 pin order     x, layer and bit of every pass-through pin
 chain order   flops of each scan chain
 ============  ==============================================================
+
+The block's thinnest hold slack is on the link inputs, from ``vl_nb_in`` and
+``vl_sb_in`` to their pass-through registers: +3.5 ps at FF in the whole run
+w6 of the runs table (an estimate, like all slack here). Between abutted tiles
+that path is a short wire from one tile's output register to the next tile's
+input register, so its hold margin is mostly the skew between the two tiles'
+trees. Hold inside a block can read a few picoseconds worse in flat timing at
+the top than in the block alone, so the top should time these links flat.

@@ -28,6 +28,8 @@ t5     routed      21       +5.0       0           n/a/+6.7     0           0   
 w4     sign-off    21       +17.8      0           +30.5/+9.3   0           pass      61,043     `006 <006_register_file_grid_and_whole_run.rst>`_
 w5     sign-off    21       +21.8      0           +20.5/+6.6   0           pass      61,073     `006 <006_register_file_grid_and_whole_run.rst>`_
 f4     sign-off    21       n/a        n/a         n/a          0           n/a       61,073     `006 <006_register_file_grid_and_whole_run.rst>`_
+r5     routed      21       +18.8      0           +20.0/+4.9   0           0         61,420     `007 <007_scan_port_budgets_and_vt_recovery.rst>`_
+w6     sign-off    21       +24.2      0           +14.4/+3.5   0           pass      61,420     `007 <007_scan_port_budgets_and_vt_recovery.rst>`_
 =====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
 
 Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
@@ -42,7 +44,9 @@ which the machine's memory stopped in its timing audit. r3 is the layout with th
 t1 and t2 are power-grid trials and t4 and t5 trials about the SLVT share (the hold column gives
 only the router's own figure at routing), r4
 the layout with the register files' M8 lines, w4 the whole run on r3 that was stopped for w5, w5
-the whole run on r4, and f4 the sign-off command's IR, routing and faults checks on r4.
+the whole run on r4, and f4 the sign-off command's IR, routing and faults checks on r4. r5 is the
+layout with the scan port budgets counted from the mean clock arrival and the Vt recovery after
+routing, and w6 the whole run on r5.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
 written by ``signoff run ... --record``, last by the whole run on r4 (w5).
