@@ -161,7 +161,7 @@ x = 2.212 um. M8 is used by the block's own ties over the whole die, the
 register files included, so the chip grid joins the block on M9 or above
 only. The feed points that the drop figures assume are listed in the sign-off
 configuration's power section. With them the block's drop is 2.04% on VDD and
-2.48% on VSS (run f4 in the runs table, an estimate on the specification's
+2.48% on VSS (run w6 in the runs table, an estimate on the specification's
 macro powers).
 
 Hand-off views

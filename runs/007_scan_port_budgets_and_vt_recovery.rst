@@ -88,7 +88,7 @@ The whole run on r5 (w6)
 ========================
 
 ``signoff run signoff/bucheon_ha.toml -j 12 --record`` on r5 at commit 85047fd, started at
-10:54 UTC with nothing else on the machine. The checks that had reported by 11:40 UTC:
+10:54 UTC with nothing else on the machine. The checks that had reported by 14:50 UTC:
 
 ===============================================  ======  ==========================================
 checks                                           result  items or figure
@@ -101,6 +101,7 @@ parasitics, electrical, corners                  pass    3, 19, 14
 slack                                            pass    63 of 63: SS setup +24.2 ps, hold +14.4 ps
                                                          SS and +3.5 ps FF
 power                                            pass    252.5 mW in the workload (an estimate)
+macros, ir                                       pass    11; 2.0406% VDD, 2.4833% VSS (estimates)
 mutants                                          open    0 of 1 ('tool:' row, the same message)
 ===============================================  ======  ==========================================
 
@@ -120,7 +121,8 @@ link inputs flat.
 Still open
 ==========
 
-- sdc, ir, routing, clocks, constrained, exceptions, faults, goals and record had not reported when
-  this record was written; the timing audits take over two hours a mode here.
+- sdc, routing, clocks, constrained, exceptions, faults, goals and record had not reported when
+  this record was written. The func and mbist timing audits ran side by side from 11:30 to 13:33
+  UTC, and the shift audit, which the command held until one of them ended, began at 13:35.
 - The mutants check ('tool:' row); the planted faults stand in for it in the filter bank only.
 - The limits' cell count (164,000 against the specification's 82,000), listed as pending.
