@@ -118,11 +118,31 @@ pass-through register). It is positive, but it is thinner than the 4 to 6 ps by 
 block has read worse in flat timing at a top, so the integration notes ask the top to time the
 link inputs flat.
 
+The run ended at 15:24 UTC, 4 h 30 min in, with ``SIGNOFF FAIL bucheon_ha (not signed off): 27
+passed; failed: sdc; open: mutants``. The scan ports now pass every sdc item, and the only item that
+failed is the one that asks for the pending row of the old failure to go:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 16202 s
+   PASS  clocks       24 of 24 items passed, 16202 s
+   PASS  constrained  26 of 26 items passed, 16202 s
+   FAIL  sdc          33 of 34 items passed, 16208 s
+           fail pending/*: nothing fails under the pending row bucheon_ha:sdc: remove the row
+   PASS  routing      6 of 6 items passed, 16835 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 375 s
+
+The row was then taken out of signoff/pending. Record wrote the run's main figures to
+runs/signoff.csv. Among the run's other figures, leakage is 5.47 mW (5.50 mW in w5), the port
+registers lie within 20.5 ps of the mean arrival and the mean arrival is 372.6 ps at SS. The shift
+audit ran alone from 13:35 to 15:24 UTC.
+
 Still open
 ==========
 
-- sdc, routing, clocks, constrained, exceptions, faults, goals and record had not reported when
-  this record was written. The func and mbist timing audits ran side by side from 11:30 to 13:33
-  UTC, and the shift audit, which the command held until one of them ended, began at 13:35.
-- The mutants check ('tool:' row); the planted faults stand in for it in the filter bank only.
+- The mutants check ('tool:' row, retried in w6 with the same failure); the planted faults stand in
+  for it in the filter bank only.
+- No whole run has been made since the sdc row was removed, so no run has yet shown the verdict
+  without it.
 - The limits' cell count (164,000 against the specification's 82,000), listed as pending.

@@ -49,4 +49,4 @@ layout with the scan port budgets counted from the mean clock arrival and the Vt
 routing, and w6 the whole run on r5.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
-written by ``signoff run ... --record``, last by the whole run on r4 (w5).
+written by ``signoff run ... --record``, last by the whole run on r5 (w6).
