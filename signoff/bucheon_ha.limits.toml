@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 164000
+cells = 82000
 
 [limits]
 ir_drop_pct = 3
@@ -70,3 +70,7 @@ max = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 5999
+
+[[goal]]
+figure = "die_area_um2"
+max = 96716
