@@ -517,6 +517,12 @@ the scan flop that replaces it, at 62% utilization and 1.25:1. The die adds
 floorplan, of the 64-entry netlist, gave a die of 361.584 x 289.710 um (core
 359.424 x 287.550 um).
 
+The outline has been frozen with the RTL since layout r2: a die of
+347.436 x 278.370 um (96,716 um2) around a core of 345.276 x 276.210 um, in
+1,023 rows of 6,394 sites. The die area may not grow past 96,716 um2, which
+is a sign-off goal, so later layouts keep this outline and only the content
+of the core changes.
+
 At 21 entries trial synthesis gives 56,876 um2 of cells and macros, which
 leads to the estimate below. Scan flops add a little to it.
 
@@ -765,7 +771,9 @@ occupancy.
 Size from trial synthesis
 =========================
 
-The tracker entry count sets the size of the slice. Trial synthesis at 20
+The requirements plan the slice at 82,000 cells, and the sign-off size
+check allows 1.5 times the planned count, 123,000 cells at synthesis. The
+tracker entry count sets the size of the slice. Trial synthesis at 20
 to 32 entries gave about 930 cells and 160 registers an entry on a base of
 about 62,600 cells, and 21 entries come nearest the planned 82,000 cells
 with 82,200 cells and 11,458 registers (the runs table and its record 001).
