@@ -4,7 +4,7 @@ set mesh_period 5000
 set mesh_setup_margin 150
 set fab_period 5000
 set fab_setup_margin 150
-set scan_port_delay 1000
+set scan_port_delay 2500
 
 source $constraints/clocks.sdc
 

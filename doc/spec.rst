@@ -698,6 +698,32 @@ Every ``ms_*`` path is a single wire between the pin and its register, with
 360 ps outside the block, so 909 - 25 - 360 = 524 ps remain for the wire and
 the setup or the clock to output. AHB-Lite has 1.8 ns outside out of 4.0 ns.
 
+In shift mode the scan ports have 2.5 ns each way, half of the 5 ns shift
+period. The scan network that reaches ``scan_in`` and ``scan_out`` on the
+chip runs to the scan controller or through the neighbouring tile, so it
+gets the larger share. Like every port budget it counts from the mean
+arrival of ``mesh_clk`` at the registers, so the 398 ps of insertion delay
+(layout r5, SS) is already on the block's side of the reference: an
+outside flop clocked near the root gains it on ``scan_in`` and loses it on
+``scan_out``. The block's own part of the shift cycle is then
+
+=======================================  ========
+item                                     ps
+=======================================  ========
+shift period                             5,000
+setup uncertainty                        150
+port budget outside the block            2,500
+left for the block                       2,350
+used on ``scan_in``                      542
+used on ``scan_out``                     513
+=======================================  ========
+
+The two used figures are what the worst scan port paths of layout r5 took
+at SS with a 1 ns budget (4,850 - 1,000 - slack), skew to the capturing or
+from the launching flop included. They are estimates like every slack
+figure here, although no SRAM is on these paths. Each leaves over 1.8 ns, so the
+budget needs no repair, and a 60% share would still leave 1.3 ns.
+
 Flops and scan chains
 ---------------------
 
