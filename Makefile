@@ -25,7 +25,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
 REPORTS := $(FLOW_BUILD)/reports
 
-.PHONY: synth floorplan place cts route final eco gds timing picture early check handoff equivalence signoff own check_final scan_shift test_logic reset_x model ci clean FORCE
+.PHONY: synth floorplan place cts route final eco gds timing picture early check handoff equivalence equivalence_frozen signoff own check_final scan_shift test_logic reset_x model ci clean FORCE
 
 # Timed stages, each with its reports of the functional, BIST and shift modes
 LAYOUT_STAGES := 6_place 7_cts 8_groute 9_route 10_final
@@ -184,6 +184,16 @@ $(HANDOFF)/chain_order.csv: $(FLOW_BUILD)/final.v scripts/scan_shift/chains.py
 # Equivalence of the layout netlist with the RTL
 equivalence: $(FLOW_BUILD)/final.v
 	$(EQUIVALENCE) $< $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence 2>&1 | tee $(LOGS)/equivalence.log
+
+# Equivalence of the layout netlist with the frozen RTL, from before the filter bank's way-slot selects
+# were written with constant indices; with the check above it shows that rewrite changed no function
+FROZEN_RTL_COMMIT := 097880dd042ac3c0706e4007a25e9df90cdf0a08
+FROZEN_RTL := $(FLOW_BUILD)/frozen_rtl
+equivalence_frozen: $(FLOW_BUILD)/final.v
+	rm -rf $(FROZEN_RTL) && mkdir -p $(FROZEN_RTL)
+	git archive $(FROZEN_RTL_COMMIT) rtl | tar -x -C $(FROZEN_RTL)
+	DESIGN_FILES="$(addprefix $(FROZEN_RTL)/,$(DESIGN_FILES))" \
+	  $(EQUIVALENCE) $< $(FLOW_BUILD)/synth/stages $(FLOW_BUILD)/equivalence_frozen 2>&1 | tee $(LOGS)/equivalence_frozen.log
 
 # Own check of the floorplan and scan targets on the placed design
 check: $(FLOW_BUILD)/6_place.def $(FLOW_BUILD)/5_scan.def

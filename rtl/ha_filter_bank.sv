@@ -396,8 +396,19 @@ module ha_filter_bank
   assign done_fill = r4_fill && !r4_error;
   assign done_victim = r4_victim && !r4_error;
   assign done_outcome = (r4_error && (stage_op != LK_SCRUB)) ? LK_CANCEL : r4_outcome;
-  assign old_tag = tag_word[32*r4_way[1:0] +: 25];
-  assign old_sharers = sharer_word[32*r4_way[1:0] +: 25];
+
+  // The way's slot is picked by comparing r4_way[1:0] with each constant slot, because the mutant flow's
+  // simulator computes an indexed part-select with a base from r4_way wrongly in slots 1 to 3.
+  always_comb begin
+    old_tag = '0;
+    old_sharers = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (r4_way[1:0] == 2'(slot)) begin
+        old_tag = tag_word[32*slot +: 25];
+        old_sharers = sharer_word[32*slot +: 25];
+      end
+    end
+  end
 
   ha_filter_update u_update (
     .op(stage_op),
@@ -417,8 +428,12 @@ module ha_filter_bank
   always_comb begin
     tag_merged = tag_word;
     sharer_merged = sharer_word;
-    tag_merged[32*r4_way[1:0] +: 32] = {secded_encode(new_tag), new_tag};
-    sharer_merged[32*r4_way[1:0] +: 32] = {secded_encode(new_sharers), new_sharers};
+    for (int slot = 0; slot < 4; slot++) begin
+      if (r4_way[1:0] == 2'(slot)) begin
+        tag_merged[32*slot +: 32] = {secded_encode(new_tag), new_tag};
+        sharer_merged[32*slot +: 32] = {secded_encode(new_sharers), new_sharers};
+      end
+    end
   end
 
   // Set correction events

@@ -176,7 +176,7 @@ sources.VSS = [
   ["M9", 47.684, 250.0], ["M9", 99.524, 250.0], ["M9", 151.364, 250.0], ["M9", 203.204, 250.0], ["M9", 255.044, 250.0], ["M9", 296.516, 250.0]
 ]
 
-# The mutant flow misreads the filter bank's indexed part-selects in its merge, so these planted bank faults stand in for its mutants there
+# Planted faults in the filter bank and its sharer update, each of which the bench must catch
 [[fault]]
 patch = "tests/faults/filter_bank_reject_stuck.patch"
 fails = "bench"
