@@ -8,6 +8,8 @@ include flow/config.mk
 include tools/tools.mk
 
 export THREADS := 8
+# The whole sign-off runs two mode audits at a time, each on several threads
+SIGNOFF_JOBS := 12
 export PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export FLOW_DIR := flow
 export FLOW_BUILD := build/flow
@@ -206,7 +208,7 @@ early: $(FLOW_BUILD)/6_place.def
 # The whole sign-off, then the project's own checks of the same layout; any failure fails the target
 signoff: final gds
 	@status=0; \
-	$(SIGNOFF) run -j $(THREADS) signoff/bucheon_ha.toml --out build/signoff-full || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/bucheon_ha.toml --record --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory -k own || status=1; \
 	exit $$status
 
