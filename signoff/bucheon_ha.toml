@@ -28,8 +28,17 @@ sdc = ["constraints/shift.sdc"]
 # Ports that the specification's budgets leave out, and the shift mode, which they do not cover
 [[timing.port]]
 name = "scan_*"
+modes = ["func", "mbist"]
 input_ns = [0.0, 0.18]
 output_ns = [0.0, 0.18]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
