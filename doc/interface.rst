@@ -670,8 +670,8 @@ Rules for cores and memory
 * Memory answers every MemRd with one MemData and every MemWr with one
   MemWrAck, in any order.
 
-Configuration, MBIST and traffic
---------------------------------
+Configuration and traffic
+-------------------------
 
 The slice takes the configuration that the mesh domain holds. A write to
 CTRL, SLICE_ID, MEM_NODE or SCRUB reaches the mesh domain a few mesh cycles
@@ -683,11 +683,8 @@ changing them while the slice is enabled is not defined. Clearing ENABLE
 stops the return of request credits. Requests that the mesh stop already
 holds credits for are still served.
 
-A write of BIST_CTRL.start is refused unless ENABLE is 0 in the mesh domain
-and the slice is idle, meaning no tracker or back-invalidation entry is
-active and the request queue is empty. While MBIST and the filter clear
-after it run, requests wait in the queue and no request credit is returned.
-Once the filter clear ends the slice serves requests again if ENABLE is 1.
+How a memory BIST run meets traffic and resets is given under Memory BIST
+below.
 
 Resets and traffic
 ------------------
@@ -801,7 +798,7 @@ kept.
      - mesh
      - WO
      - 0
-     - [0] start (reads 0)
+     - [0] start (reads 0), see Memory BIST
    * - 0x044
      - BIST_STATUS
      - mesh
@@ -813,30 +810,24 @@ kept.
      - mesh
      - RO
      - 0
-     - bit i: macro i failed (0 to 31)
+     - [31:0] fail bits of macros 0 to 31
    * - 0x04C
      - BIST_FAIL_HI
      - mesh
      - RO
      - 0
-     - [7:0]: macros 32 to 39 failed
+     - [7:0] fail bits of macros 32 to 39
    * - 0x050
      - BIST_CYCLES
      - mesh
      - RO
      - 0
-     - mesh cycles of the last run
+     - [15:0] mesh cycles of the last run
 
 Mesh-side reset values apply after a mesh reset and are not changed by a
 fabric reset. STATUS reads 0x2 while the filter is being cleared and 0x3
 once it is ready. An access to a mesh-side register while the mesh domain is
 in reset gets the two-cycle ERROR response, and a write then has no effect.
-
-A start clears BIST_STATUS.done and refused. An accepted start also clears
-the fail bits and BIST_CYCLES, and a refused start sets refused. A start
-while MBIST is busy is ignored. BIST_CYCLES counts the busy cycles of a run
-and reads 5,123 after a complete one (its parts are derived in the
-specification). Done is set 5,124 mesh cycles after the start is accepted.
 
 ECC_CORR counts corrected macro words, by quad. A set correction, after a
 cancelled lookup or in a scrub, rewrites the set one quad (a tag word and
@@ -849,57 +840,264 @@ ECC_FATAL at every set correction that meets it, and the register keeps
 the first. A stuck bit is therefore counted again at every lookup of its
 set that it cancels.
 
-MBIST macro index
-=================
+Memory BIST
+===========
 
-MBIST runs March C- with a solid and a checkerboard background on all 40
-macros at once and reports one fail bit per macro. Instance paths are below
-the top ``bucheon_ha``.
+The BIST sequencer tests all 40 macros at once, at the mesh clock, with one
+operation a cycle. It runs March C- over the 256 words of every filter macro
+(w0 upwards, r0 w1 upwards, r1 w0 upwards, r0 w1 downwards, r1 w0 downwards,
+r0 downwards), first with a solid background and then with a checkerboard,
+in which the 0 pattern is 0xAAAA... at even addresses and 0x5555... at odd
+ones. The line-buffer register files take the same operations while the
+address is below 64. Each read is compared on all bits of the macro's raw
+read data in the next cycle, and a mismatch sets that macro's fail bit,
+which stays set until the next accepted start. The report is pass or fail
+per macro, not the failing address or bit.
 
-=====  ============================  =========================================
-index  macro                         instance path
-=====  ============================  =========================================
-0      bank 0 tag, ways 0 to 3       ``u_bank0.g_quad[0].u_tag.u_macro``
-1      bank 0 tag, ways 4 to 7       ``u_bank0.g_quad[1].u_tag.u_macro``
-2      bank 0 tag, ways 8 to 11      ``u_bank0.g_quad[2].u_tag.u_macro``
-3      bank 0 tag, ways 12 to 15     ``u_bank0.g_quad[3].u_tag.u_macro``
-4      bank 0 sharer, ways 0 to 3    ``u_bank0.g_quad[0].u_sharer.u_macro``
-5      bank 0 sharer, ways 4 to 7    ``u_bank0.g_quad[1].u_sharer.u_macro``
-6      bank 0 sharer, ways 8 to 11   ``u_bank0.g_quad[2].u_sharer.u_macro``
-7      bank 0 sharer, ways 12 to 15  ``u_bank0.g_quad[3].u_sharer.u_macro``
-8      bank 1 tag, ways 0 to 3       ``u_bank1.g_quad[0].u_tag.u_macro``
-9      bank 1 tag, ways 4 to 7       ``u_bank1.g_quad[1].u_tag.u_macro``
-10     bank 1 tag, ways 8 to 11      ``u_bank1.g_quad[2].u_tag.u_macro``
-11     bank 1 tag, ways 12 to 15     ``u_bank1.g_quad[3].u_tag.u_macro``
-12     bank 1 sharer, ways 0 to 3    ``u_bank1.g_quad[0].u_sharer.u_macro``
-13     bank 1 sharer, ways 4 to 7    ``u_bank1.g_quad[1].u_sharer.u_macro``
-14     bank 1 sharer, ways 8 to 11   ``u_bank1.g_quad[2].u_sharer.u_macro``
-15     bank 1 sharer, ways 12 to 15  ``u_bank1.g_quad[3].u_sharer.u_macro``
-16     bank 2 tag, ways 0 to 3       ``u_bank2.g_quad[0].u_tag.u_macro``
-17     bank 2 tag, ways 4 to 7       ``u_bank2.g_quad[1].u_tag.u_macro``
-18     bank 2 tag, ways 8 to 11      ``u_bank2.g_quad[2].u_tag.u_macro``
-19     bank 2 tag, ways 12 to 15     ``u_bank2.g_quad[3].u_tag.u_macro``
-20     bank 2 sharer, ways 0 to 3    ``u_bank2.g_quad[0].u_sharer.u_macro``
-21     bank 2 sharer, ways 4 to 7    ``u_bank2.g_quad[1].u_sharer.u_macro``
-22     bank 2 sharer, ways 8 to 11   ``u_bank2.g_quad[2].u_sharer.u_macro``
-23     bank 2 sharer, ways 12 to 15  ``u_bank2.g_quad[3].u_sharer.u_macro``
-24     bank 3 tag, ways 0 to 3       ``u_bank3.g_quad[0].u_tag.u_macro``
-25     bank 3 tag, ways 4 to 7       ``u_bank3.g_quad[1].u_tag.u_macro``
-26     bank 3 tag, ways 8 to 11      ``u_bank3.g_quad[2].u_tag.u_macro``
-27     bank 3 tag, ways 12 to 15     ``u_bank3.g_quad[3].u_tag.u_macro``
-28     bank 3 sharer, ways 0 to 3    ``u_bank3.g_quad[0].u_sharer.u_macro``
-29     bank 3 sharer, ways 4 to 7    ``u_bank3.g_quad[1].u_sharer.u_macro``
-30     bank 3 sharer, ways 8 to 11   ``u_bank3.g_quad[2].u_sharer.u_macro``
-31     bank 3 sharer, ways 12 to 15  ``u_bank3.g_quad[3].u_sharer.u_macro``
-32     line buffer, bytes 0 to 7     ``u_line_buffer.g_slice[0].u_rf.u_macro``
-33     line buffer, bytes 8 to 15    ``u_line_buffer.g_slice[1].u_rf.u_macro``
-34     line buffer, bytes 16 to 23   ``u_line_buffer.g_slice[2].u_rf.u_macro``
-35     line buffer, bytes 24 to 31   ``u_line_buffer.g_slice[3].u_rf.u_macro``
-36     line buffer, bytes 32 to 39   ``u_line_buffer.g_slice[4].u_rf.u_macro``
-37     line buffer, bytes 40 to 47   ``u_line_buffer.g_slice[5].u_rf.u_macro``
-38     line buffer, bytes 48 to 55   ``u_line_buffer.g_slice[6].u_rf.u_macro``
-39     line buffer, bytes 56 to 63   ``u_line_buffer.g_slice[7].u_rf.u_macro``
-=====  ============================  =========================================
+A run keeps BIST_STATUS.busy set for 5,123 mesh cycles: the 5,120
+operations, an entry cycle that switches the wrappers' BIST muxes, the
+compare of the last read, and an exit cycle that switches them back (the
+specification derives these parts). Every bank then clears its 256 sets,
+since the run overwrote them, and STATUS.filter ready rises about 258 mesh
+cycles after done. From the start to the end of the clear is about 5,380
+mesh cycles, 4.9 us at 909 ps.
+
+BIST registers
+--------------
+
+The five BIST registers are mesh-side registers (see AHB-Lite registers).
+A mesh reset returns them to their reset values, and a fabric reset does
+not change them. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 12 10 6 42
+
+   * - offset
+     - register
+     - bits
+     - field
+     - access
+     - reset
+     - effect
+   * - 0x040
+     - BIST_CTRL
+     - [0]
+     - start
+     - WO, reads 0
+     - 0
+     - Writing 1 starts a run if a start is allowed (see Starting a run).
+       Writing 0 has no effect.
+   * - 0x044
+     - BIST_STATUS
+     - [0]
+     - done
+     - RO
+     - 0
+     - Set as a run ends, in the cycle in which busy falls. Cleared by the
+       next start, accepted or refused.
+   * -
+     -
+     - [1]
+     - busy
+     - RO
+     - 0
+     - 1 for the 5,123 mesh cycles of a run.
+   * -
+     -
+     - [2]
+     - refused
+     - RO
+     - 0
+     - Set by a start that is not allowed. Cleared by the next start.
+   * -
+     -
+     - [3]
+     - any fail
+     - RO
+     - 0
+     - OR of the 40 fail bits. It follows them during a run.
+   * - 0x048
+     - BIST_FAIL_LO
+     - [31:0]
+     - fail of macros 0 to 31
+     - RO
+     - 0
+     - Bit i is 1 when macro i has read a wrong word in the last run, or
+       so far in the current one.
+   * - 0x04C
+     - BIST_FAIL_HI
+     - [7:0]
+     - fail of macros 32 to 39
+     - RO
+     - 0
+     - Bit k is the fail bit of macro 32 + k.
+   * - 0x050
+     - BIST_CYCLES
+     - [15:0]
+     - cycles
+     - RO
+     - 0
+     - Mesh cycles for which busy has been set in the last run, counting
+       during the run. It reads 5,123 after a complete run.
+
+Starting a run
+--------------
+
+A start is allowed when ENABLE is 0 in the mesh domain, the slice is idle
+(no tracker or back-invalidation entry active and the request queue empty)
+and no run is in progress. The filter clear after a run does not matter. An
+allowed start clears done, refused, the fail bits and BIST_CYCLES, and the
+run begins in the next mesh cycle after the write takes effect in the mesh
+domain. A start that is not allowed while no run is
+in progress clears done, sets refused and keeps the fail bits and
+BIST_CYCLES of the previous run. A start during a run is ignored and
+changes nothing.
+
+Software runs MBIST with these AHB-Lite transfers:
+
+#. Write CTRL (0x004) with 0, so that ENABLE is 0.
+#. Read STATUS (0x020) until bit 1 (slice idle) is 1. Requests that the
+   mesh stop already holds credits for are still served after step 1, so
+   this can take a few hundred mesh cycles. The read also makes sure that
+   ENABLE = 0 has reached the mesh domain before the start does, because
+   the start leaves the fabric side only after the read has ended. A start
+   written straight after the CTRL write leaves together with the copy of
+   ENABLE, can reach the mesh domain a cycle ahead of it and is then
+   refused.
+#. Write BIST_CTRL (0x040) with 0x1.
+#. Read BIST_STATUS (0x044) until bit 0 (done) or bit 2 (refused) is 1. A
+   refused start means that a request arrived between steps 2 and 3, so go
+   back to step 2.
+#. Read BIST_FAIL_LO (0x048) and BIST_FAIL_HI (0x04C). Bit 3 of the last
+   BIST_STATUS read of step 4 already tells whether any macro failed.
+   BIST_CYCLES (0x050) may be read as a check of the run.
+#. Either start another run at step 3 or write CTRL with 1.
+
+Step 6 need not wait for the filter clear. A start during the clear is
+accepted, and the clear is repeated after that run. ENABLE written during
+the clear takes effect at once, but request credits are returned only when
+the clear is over (STATUS bit 0).
+
+Done rises 5,124 mesh cycles after the write of start takes effect in the
+mesh domain, which is a little over 5,100 mesh cycles after the write ends
+on the bus. While a run lasts, STATUS reads 0x6 (bit 2 MBIST busy, bit 1
+slice idle, bit 0 clear), or 0x4 while a request waits in the queue. It
+reads 0x2 during the filter clear and 0x3 once the filter is ready.
+
+Macro index
+-----------
+
+Macro i has bit i of the 40-bit fail vector {BIST_FAIL_HI[7:0],
+BIST_FAIL_LO[31:0]}, so bit LO[i] below is bit i of BIST_FAIL_LO and HI[k]
+is bit k of BIST_FAIL_HI. Tag macro q of bank b is macro 8b + q, sharer
+macro q of bank b is 8b + 4 + q, and line-buffer slice k is 32 + k. The
+routed netlist is flat, so each macro is a single instance whose escaped
+name is the RTL path given here (``\u_bank2.g_quad[1].u_tag.u_macro``).
+
+=====  ======  ============================  =========================================
+index  bit     macro                         instance in the netlist
+=====  ======  ============================  =========================================
+0      LO[0]   bank 0 tag, ways 0 to 3       ``u_bank0.g_quad[0].u_tag.u_macro``
+1      LO[1]   bank 0 tag, ways 4 to 7       ``u_bank0.g_quad[1].u_tag.u_macro``
+2      LO[2]   bank 0 tag, ways 8 to 11      ``u_bank0.g_quad[2].u_tag.u_macro``
+3      LO[3]   bank 0 tag, ways 12 to 15     ``u_bank0.g_quad[3].u_tag.u_macro``
+4      LO[4]   bank 0 sharer, ways 0 to 3    ``u_bank0.g_quad[0].u_sharer.u_macro``
+5      LO[5]   bank 0 sharer, ways 4 to 7    ``u_bank0.g_quad[1].u_sharer.u_macro``
+6      LO[6]   bank 0 sharer, ways 8 to 11   ``u_bank0.g_quad[2].u_sharer.u_macro``
+7      LO[7]   bank 0 sharer, ways 12 to 15  ``u_bank0.g_quad[3].u_sharer.u_macro``
+8      LO[8]   bank 1 tag, ways 0 to 3       ``u_bank1.g_quad[0].u_tag.u_macro``
+9      LO[9]   bank 1 tag, ways 4 to 7       ``u_bank1.g_quad[1].u_tag.u_macro``
+10     LO[10]  bank 1 tag, ways 8 to 11      ``u_bank1.g_quad[2].u_tag.u_macro``
+11     LO[11]  bank 1 tag, ways 12 to 15     ``u_bank1.g_quad[3].u_tag.u_macro``
+12     LO[12]  bank 1 sharer, ways 0 to 3    ``u_bank1.g_quad[0].u_sharer.u_macro``
+13     LO[13]  bank 1 sharer, ways 4 to 7    ``u_bank1.g_quad[1].u_sharer.u_macro``
+14     LO[14]  bank 1 sharer, ways 8 to 11   ``u_bank1.g_quad[2].u_sharer.u_macro``
+15     LO[15]  bank 1 sharer, ways 12 to 15  ``u_bank1.g_quad[3].u_sharer.u_macro``
+16     LO[16]  bank 2 tag, ways 0 to 3       ``u_bank2.g_quad[0].u_tag.u_macro``
+17     LO[17]  bank 2 tag, ways 4 to 7       ``u_bank2.g_quad[1].u_tag.u_macro``
+18     LO[18]  bank 2 tag, ways 8 to 11      ``u_bank2.g_quad[2].u_tag.u_macro``
+19     LO[19]  bank 2 tag, ways 12 to 15     ``u_bank2.g_quad[3].u_tag.u_macro``
+20     LO[20]  bank 2 sharer, ways 0 to 3    ``u_bank2.g_quad[0].u_sharer.u_macro``
+21     LO[21]  bank 2 sharer, ways 4 to 7    ``u_bank2.g_quad[1].u_sharer.u_macro``
+22     LO[22]  bank 2 sharer, ways 8 to 11   ``u_bank2.g_quad[2].u_sharer.u_macro``
+23     LO[23]  bank 2 sharer, ways 12 to 15  ``u_bank2.g_quad[3].u_sharer.u_macro``
+24     LO[24]  bank 3 tag, ways 0 to 3       ``u_bank3.g_quad[0].u_tag.u_macro``
+25     LO[25]  bank 3 tag, ways 4 to 7       ``u_bank3.g_quad[1].u_tag.u_macro``
+26     LO[26]  bank 3 tag, ways 8 to 11      ``u_bank3.g_quad[2].u_tag.u_macro``
+27     LO[27]  bank 3 tag, ways 12 to 15     ``u_bank3.g_quad[3].u_tag.u_macro``
+28     LO[28]  bank 3 sharer, ways 0 to 3    ``u_bank3.g_quad[0].u_sharer.u_macro``
+29     LO[29]  bank 3 sharer, ways 4 to 7    ``u_bank3.g_quad[1].u_sharer.u_macro``
+30     LO[30]  bank 3 sharer, ways 8 to 11   ``u_bank3.g_quad[2].u_sharer.u_macro``
+31     LO[31]  bank 3 sharer, ways 12 to 15  ``u_bank3.g_quad[3].u_sharer.u_macro``
+32     HI[0]   line buffer, bytes 0 to 7     ``u_line_buffer.g_slice[0].u_rf.u_macro``
+33     HI[1]   line buffer, bytes 8 to 15    ``u_line_buffer.g_slice[1].u_rf.u_macro``
+34     HI[2]   line buffer, bytes 16 to 23   ``u_line_buffer.g_slice[2].u_rf.u_macro``
+35     HI[3]   line buffer, bytes 24 to 31   ``u_line_buffer.g_slice[3].u_rf.u_macro``
+36     HI[4]   line buffer, bytes 32 to 39   ``u_line_buffer.g_slice[4].u_rf.u_macro``
+37     HI[5]   line buffer, bytes 40 to 47   ``u_line_buffer.g_slice[5].u_rf.u_macro``
+38     HI[6]   line buffer, bytes 48 to 55   ``u_line_buffer.g_slice[6].u_rf.u_macro``
+39     HI[7]   line buffer, bytes 56 to 63   ``u_line_buffer.g_slice[7].u_rf.u_macro``
+=====  ======  ============================  =========================================
+
+Traffic and resets during a run
+-------------------------------
+
+A run and the filter clear after it hold off all traffic except the
+pass-through, which keeps running. The slice is idle when the run starts,
+so no response or data flit is due, and it sends nothing on the snoop,
+response-out and data-out channels. No request credit is returned and no
+scrub lookup is made. Requests that the mesh stop sends on credits it
+already holds wait in the 4-deep request queue and are served in arrival
+order once the clear ends, also while ENABLE is 0, although their credits
+are returned only when ENABLE is 1. Configuration writes are copied into
+the mesh domain as usual.
+
+=========================  =================================================
+reset during a run         outcome
+=========================  =================================================
+mesh reset                 The run stops at once and the macros return to
+                           their functional inputs. Polls end with ERROR
+                           until the fabric side sees the mesh domain out
+                           of reset, and every BIST register then reads 0,
+                           so the run must be started again. The filter
+                           clear after the reset runs as after any mesh
+                           reset.
+fabric reset               The run goes on to its end and keeps its
+                           results. An AHB-Lite transfer in progress, such
+                           as a poll of BIST_STATUS, is aborted, and the
+                           fabric-side registers return to their reset
+                           values.
+both                       As a mesh reset.
+=========================  =================================================
+
+Example
+-------
+
+The table below is one run with a stuck bit in word 77 of macro 17, the
+tag macro of ways 4 to 7 in bank 2 (``\u_bank2.g_quad[1].u_tag.u_macro``,
+the second tag macro from the west in the south row). The values are those
+that the testbench's mbist run reads, which plants this fault for its
+second run. Every transfer ends with OKAY, and the polls are about 280 mesh
+cycles apart.
+
+====  ========  ===================  ===========  =====  ============================================
+step  transfer  address              data         waits  meaning
+====  ========  ===================  ===========  =====  ============================================
+1     write     0x004 CTRL           0x0000_0000  0      ENABLE = 0
+2     read      0x020 STATUS         0x0000_0003  4      slice idle, filter ready
+3     write     0x040 BIST_CTRL      0x0000_0001  4      start
+4     read      0x044 BIST_STATUS    0x0000_0002  4      busy, no fail yet
+5     read      0x044 BIST_STATUS    0x0000_000A  4      busy, a fail bit is set (repeated until done)
+6     read      0x044 BIST_STATUS    0x0000_0009  4      done, any fail
+7     read      0x048 BIST_FAIL_LO   0x0002_0000  4      bit 17: macro 17 failed
+8     read      0x04C BIST_FAIL_HI   0x0000_0000  4      macros 32 to 39 passed
+9     read      0x050 BIST_CYCLES    0x0000_1403  4      5,123 cycles, a complete run
+10    write     0x004 CTRL           0x0000_0001  0      ENABLE = 1
+====  ========  ===================  ===========  =====  ============================================
+
+"Waits" is the number of wait states, with both clocks at their nominal
+periods. The other 39 macros passed.
 
 Pass-through
 ============

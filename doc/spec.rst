@@ -582,16 +582,20 @@ the six channels: request 98, snoop 82, response in 50, response out 50,
 data in 602 and data out 602. Over 270.9 um that is a mean pitch of 182 nm.
 At three tracks per pin the band gives 102.9 / 0.144 = 714 pins on M4 and
 the two rows give 168 / 0.192 = 875 pins on M6, 1,589 together, which leaves
-6% spare. The data-in pins go beside the north row and the upper band, the
-data-out pins beside the south row and the lower band, and the request,
+6% spare. The data-out pins go beside the north row and the upper band, the
+data-in pins beside the south row and the lower band, and the request,
 snoop and response pins in the middle of the band next to the tracker.
 
-On the north and south edges bit i of each link is at x0 + 0.576 i um, the
-southbound link on M5 and the northbound link on M7 at the same x. 0.576 um
-is 12 M5 tracks and 9 M7 tracks, so both layers stay on grid, and the 576
-bits span 331.8 um. Bit i of ``vl_sb_in`` and ``vl_sb_out`` are at the same
-x, and so are bit i of ``vl_nb_out`` and ``vl_nb_in``, so tiles abut. The
-pin order written from the routed design is the reference for integration.
+On the north and south edges the span from 4 um inside the core's west edge
+to 4 um inside its east edge is cut into 1,152 equal slots of 0.293 um.
+Southbound bit i takes slot 2i on M5 and northbound bit i slot 2i + 1 on
+M7, and each pin is moved to the nearest track of its layer. The step from
+one bit to the next is then 0.576 um (12 M5 or 9 M7 tracks), with a wider
+step of 0.624 um on M5 or 0.640 um on M7 every five to seven bits, and the
+576 bits of each direction span about 336.7 um. Bit i of ``vl_sb_in`` and
+``vl_sb_out`` are at the same x, and so are bit i of ``vl_nb_out`` and
+``vl_nb_in``, so tiles abut. The pin order written from the routed design is
+the reference for integration.
 The east edge has 144 pins on M4 in the band, a pitch of about 0.7 um.
 
 Pass-through strip
