@@ -8,6 +8,10 @@ export SYNTH_EFFORT = medium
 # Floorplan, placement and later layout stages: laypnr runs the OpenROAD scripts of flow/
 LAYOUT = laypnr -exit
 
+# Fresh timer sessions on the hand-off views: laypnr, the engine of the flow's own reports, so that the
+# two agree unless a view or its SDC is wrong. TIMER=sta reads them in OpenSTA instead.
+TIMER = laypnr
+
 # Pictures: OpenROAD, from the DEF, since laypnr draws none and its .odb is its own
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
