@@ -21,3 +21,10 @@ source $constraints/derates.sdc
 # each mode holds them still, so their own paths get two cycles here as in neither mode are they timed.
 set_multicycle_path 2 -setup -from [get_cells {u_mbist.bist_sel* u_mbist.rf_bist_sel*}]
 set_multicycle_path 1 -hold -from [get_cells {u_mbist.bist_sel* u_mbist.rf_bist_sel*}]
+
+# Input ports are repaired to INPUT_HOLD_MARGIN instead of HOLD_MARGIN, by seeing their earliest arrival
+# that much sooner. Hold into the block reads 4 to 6 ps worse in the chip's flat timing than in the block
+# alone, and these paths have hundreds of picoseconds of setup to spare.
+set input_hold_extra [expr {$::env(INPUT_HOLD_MARGIN) - $::env(HOLD_MARGIN)}]
+set_input_delay {*}$mesh_outside -min -$input_hold_extra [concat $mesh_stop_inputs $link_inputs $scan_inputs]
+set_input_delay {*}$fab_outside -min -$input_hold_extra [concat $ahb_inputs [get_ports fab_rst_n]]

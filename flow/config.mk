@@ -68,6 +68,8 @@ export CLOCK_MAX_SKEW = 20
 export CLOCK_MAX_SLEW = 60
 export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
+# Input ports: +6 ps of hold at FF after sign-off's extraction, plus what the routed wires take back
+export INPUT_HOLD_MARGIN = 12
 
 # Routing
 export ROUTE_ADJUST_LOW = 0.25
