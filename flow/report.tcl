@@ -1,22 +1,35 @@
 # Timing of a saved stage in one mode, at each corner of the stage
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
-load_stage $::env(STAGE_IN) constraints/$::env(MODE).sdc
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-
-# Wires: extracted once routed, estimated from the global routes or the placement before
 set stage $::env(STAGE)
+set constraints constraints/$::env(MODE).sdc
+
+# Wires: extracted once routed, estimated from the global routes or the placement before. Routed, the
+# wires are extracted ahead of the constraints, so that the port budgets' reference register is the
+# one nearest the mean arrival with its wires, as in the hand-off SDC and at sign-off, and then again
+# for the port loads that the constraints set.
 if {$stage in {9_route 10_final}} {
   set parasitics extracted
+  read_db $::env(STAGE_IN)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+  }
+  read_sdc $constraints
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } elseif {$stage eq "8_groute"} {
   set parasitics "global routes"
+  load_stage $::env(STAGE_IN) $constraints
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
   set_global_routing_layer_adjustment M2-M3 $::env(ROUTE_ADJUST_LOW)
   set_global_routing_layer_adjustment M4-M7 $::env(ROUTE_ADJUST_HIGH)
   global_route -allow_congestion
   estimate_parasitics -global_routing
 } else {
   set parasitics placement
+  load_stage $::env(STAGE_IN) $constraints
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   }
