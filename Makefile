@@ -140,6 +140,12 @@ $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb flow/picture.tcl
 	STAGE_DEF=$(FLOW_BUILD)/$*.def PICTURE=$@ $(PICTURE) flow/picture.tcl 2>&1 | tee $(LOGS)/$*_picture.log
 
+# Small picture of the routed block: macros, cell density and pins, drawn by KLayout's Python as for the GDS
+.PHONY: layout_picture
+layout_picture: $(FLOW_BUILD)/layout.png
+$(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/final.def flow/layout_picture.py
+	$(GDS_MERGE) flow/layout_picture.py --def $< --platform $(PLATFORM_DIR) --macros "$(MACRO_NAMES)" --out $@
+
 # Hand-off: the pass-through pin order, checked for equal x on both edges
 handoff: $(FLOW_BUILD)/handoff/pin_order.csv
 $(FLOW_BUILD)/handoff/pin_order.csv: $(FLOW_BUILD)/final.def scripts/pin_order.py
@@ -149,7 +155,7 @@ $(FLOW_BUILD)/handoff/pin_order.csv: $(FLOW_BUILD)/final.def scripts/pin_order.p
 # Hand-off views from the routed database, then a check that each is there and the abstract's pins
 # match the routed ports
 HANDOFF := $(FLOW_BUILD)/handoff
-HANDOFF_SDC := $(filter-out $(FLOW_SDC),$(CONSTRAINTS))
+HANDOFF_SDC := $(MODE_CONSTRAINTS)
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).lef \
   $(foreach corner,$(POST_CTS_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef) \
   $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF_SDC:constraints/%=$(HANDOFF)/sdc/%) $(HANDOFF)/pin_order.csv \
@@ -175,13 +181,25 @@ $(HANDOFF)/$(DESIGN_TOP).gds: $(FLOW_BUILD)/final.gds
 $(HANDOFF)/$(DESIGN_TOP).v: $(FLOW_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+# Each mode's SDC for the chip, with its sources in line and the port budgets' reference register
+# chosen on the routed wires
+HANDOFF_SPEF := $(foreach corner,$(POST_CTS_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).spef)
+$(HANDOFF)/sdc/%.sdc: $(FLOW_BUILD)/10_final.odb $(HANDOFF_SPEF) flow/handoff_sdc.tcl flow/libraries.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call layout_stage,handoff_sdc,$<,handoff_sdc_$*,CLOCK_TREE_BUILT=1 TIMING_CORNERS="$(POST_CTS_CORNERS)" MODE=$* \
+	  VIEWS_DIR=$(HANDOFF))
 $(HANDOFF)/chain_order.csv: $(FLOW_BUILD)/final.v scripts/scan_shift/chains.py
 	@mkdir -p $(@D) $(LOGS)
 	python3 scripts/scan_shift/chains.py $< --chains $(SCAN_CHAINS) --limit $(SCAN_CHAIN_MAX) --csv $@ \
 	  | tee $(LOGS)/chain_order.log | tail -n 2
+
+# Worst slack of the hand-off views in a fresh timer session per mode and corner, against the flow's
+# final reports, which are only read (make final writes them)
+.PHONY: handoff_timing
+handoff_timing: $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF_SPEF) $(HANDOFF_SDC:constraints/%=$(HANDOFF)/sdc/%)
+	@mkdir -p $(LOGS)
+	python3 scripts/handoff_timing.py --views $(HANDOFF) --reports $(REPORTS) --corners $(POST_CTS_CORNERS) \
+	  --timer $(TIMER) --threads $(THREADS) --work $(LOGS)/handoff_timing 2>&1 | tee $(LOGS)/handoff_timing.log
 
 # Equivalence of the layout netlist with the RTL
 equivalence: $(FLOW_BUILD)/final.v
