@@ -25,6 +25,14 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # of the cells.
 repair_timing -recover_power 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# scan_en is a constant in every mode, so the timer gives its tree no slew and nothing above repairs
+# it, while sign-off checks its slew all the same. Its design repair runs with the constant lifted.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
