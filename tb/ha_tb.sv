@@ -171,10 +171,18 @@ module ha_tb;
     end
   end
 
+  // A stretch, when asked for, lengthens one low phase of fab_clk and so moves every later fab edge
+  // against mesh_clk
+  real fab_stretch_ns = 0.0;
+
   initial begin
     #(1.37);
     forever begin
       #(fab_period_ns / 2.0) fab_clk = ~fab_clk;
+      if (!fab_clk && fab_stretch_ns > 0.0) begin
+        #(fab_stretch_ns);
+        fab_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -223,10 +231,13 @@ module ha_tb;
 
 
   // Mesh stop, cores and memory, once a cycle
+  realtime mesh_edge_time = 0.0;
+
   always @(posedge mesh_clk) begin
     int index;
     request_t request;
     m.cycle++;
+    mesh_edge_time = $realtime;
 
     // Pass-through, which has no reset
     if (passthru_cycles >= 2) begin
@@ -872,17 +883,79 @@ module ha_tb;
     expect_clean_logs("end of workload");
   endtask
 
-  // One MBIST run, checked against the expected fail bits
-  task automatic run_mbist(input logic [31:0] fail_lo, input logic [7:0] fail_hi, input bit print_cycles);
+  // A start write from the first fab edge that lies at least 0.1 ns after a mesh edge and 0.2 ns before
+  // the next one; returns that edge's time, its offset from the mesh edge before it and that edge's cycle
+  task automatic timed_start(output realtime edge_time, output realtime phase, output longint edge_cycle);
+    logic [31:0] unused;
+    int outcome;
+    do begin
+      @(posedge fab_clk);
+      phase = $realtime - mesh_edge_time;
+    end while (phase < 0.1 || phase > mesh_period_ns - 0.2);
+    edge_time = $realtime;
+    edge_cycle = m.cycle;
+    #(0.3);
+    ahb_transfer(1'b1, REG_BIST_CTRL, 32'h1, unused, outcome, 1'b1);
+    if (outcome != AHB_OKAY) begin
+      m.fail($sformatf("BIST_CTRL start write ended with outcome %0d", outcome));
+    end
+  endtask
+
+  // One MBIST run, checked against the expected fail bits. With late_start, a second start is written
+  // so that it reaches the mesh domain in the last busy cycle, which BIST_CYCLES puts 5,123 cycles
+  // after the accepted one: it leaves from a fab edge exactly 5,123 mesh periods after the first
+  // start's edge, so both writes meet mesh_clk at the same phase and take the same number of cycles.
+  task automatic run_mbist(input logic [31:0] fail_lo, input logic [7:0] fail_hi, input bit print_cycles,
+                           input bit late_start = 1'b0);
     logic [31:0] status;
     logic [31:0] value;
     longint start;
     bit busy_seen;
-    reg_write(REG_BIST_CTRL, 32'h1);
+    realtime first_edge;
+    realtime first_phase;
+    realtime last_edge;
+    realtime last_phase;
+    realtime first_mesh_edge;
+    realtime period;
+    realtime target;
+    realtime ahead;
+    longint first_cycle;
+    longint last_cycle;
+    bit late_done;
+    late_done = !late_start;
+    if (late_start) begin
+      timed_start(first_edge, first_phase, first_cycle);
+      first_mesh_edge = first_edge - first_phase;
+    end else begin
+      reg_write(REG_BIST_CTRL, 32'h1);
+    end
     start = m.cycle;
     busy_seen = 1'b0;
     do begin
       mesh_cycles(250);
+      if (!late_done && m.cycle - first_cycle > 4500) begin
+        late_done = 1'b1;
+
+        // Stretch one fab cycle so that a fab edge falls exactly on the target time
+        period = (mesh_edge_time - first_mesh_edge) / real'(m.cycle - first_cycle);
+        target = first_edge + 5123.0 * period;
+        do begin
+          @(posedge fab_clk);
+          ahead = target - $realtime;
+        end while (ahead > 16.0);
+        fab_stretch_ns = ahead - 4.0 * $floor(ahead / 4.0);
+        while ($realtime < target - 1.5 * fab_period_ns) begin
+          @(posedge fab_clk);
+        end
+
+        // Second start, which the slice must ignore
+        timed_start(last_edge, last_phase, last_cycle);
+        if (last_edge - target > 0.002 || target - last_edge > 0.002 || last_phase - first_phase > 0.002
+            || first_phase - last_phase > 0.002) begin
+          m.fail($sformatf("bench: late MBIST start from a fab edge at %0.3f ns, phase %0.3f ns, wanted %0.3f ns and %0.3f ns",
+                           last_edge, last_phase, target, first_phase));
+        end
+      end
       reg_read(REG_BIST_STATUS, status);
       if (status[1]) begin
         busy_seen = 1'b1;
@@ -926,6 +999,7 @@ module ha_tb;
   task automatic test_mbist();
     int key;
     logic [31:0] status;
+    longint bi_before;
     bring_up();
     mixed_traffic(150, 8, 4);
     wait_idle();
@@ -940,10 +1014,62 @@ module ha_tb;
     request_and_wait(22, 1, m.line_at(1, 90, 1));
     expect_snooped(m.line_at(1, 90, 1), (64'h1 << 20) | (64'h1 << 21), "RdUnique after a refused MBIST start");
 
+    // Refused while BI entries are active after the reads that evicted their lines have completed.
+    // Fifteen victims in two full sets take BI entries 0 to 14 and answer 60 cycles late, and a
+    // sixteenth, taken while they are all busy, answers 400 cycles late. Once the first fifteen are
+    // free, only the last BI entry (home ID 79) is active, and STATUS must not show the slice idle.
+    m.memory_latency = 20;
+    for (int t = 0; t < 16; t++) begin
+      void'(m.must_issue(t + 24, 0, m.line_at(1, 200, t)));
+      void'(m.must_issue(t + 40, 0, m.line_at(3, 200, t)));
+    end
+    wait_idle();
+    bi_before = m.bi_snoops_seen;
+    m.bi_response_extra = 60;
+    for (int t = 16; t < 31; t++) begin
+      void'(m.must_issue(t - 16, 0, m.line_at(1 + 2 * (t % 2), 200, t)));
+    end
+    while (m.bi_snoops_seen - bi_before < 15) begin
+      @(posedge mesh_clk);
+    end
+    m.bi_response_extra = 400;
+    request_and_wait(50, 0, m.line_at(3, 200, 31));
+    while (m.bi_active_count() > 1) begin
+      @(posedge mesh_clk);
+    end
+    m.info($sformatf("%0d BI entry still active, home ID 79 %0s among them", m.bi_active_count(),
+                     (m.home_owed[79] > 0) ? "is" : "is not"));
+    reg_write(REG_CTRL, 32'h0);
+    mesh_cycles(20);
+    reg_expect(REG_STATUS, 32'h6, 32'h0, "STATUS while a back-invalidation entry is active");
+    reg_write(REG_BIST_CTRL, 32'h1);
+    mesh_cycles(60);
+    reg_expect(REG_BIST_STATUS, 32'h7, 32'h4, "MBIST start while a back-invalidation entry is active");
+    wait_idle();
+    m.bi_response_extra = 0;
+    m.memory_latency = 128;
+    reg_expect(REG_STATUS, 32'h7, 32'h3, "STATUS after the back-invalidations");
+    reg_write(REG_CTRL, 32'h1);
+
     flush_all_caches();
     reg_write(REG_CTRL, 32'h0);
     mesh_cycles(40);
-    run_mbist(32'h0, 8'h0, 1'b1);
+    run_mbist(32'h0, 8'h0, 1'b1, 1'b1);
+
+    // The start in the last busy cycle was ignored, and the filter works again after its clear
+    reg_write(REG_CTRL, 32'h1);
+    wait_credits();
+    m.memory_latency = 20;
+    own_line(3, m.line_at(2, 77, 1), 1'b1);
+    m.snooped_cores.delete(m.line_at(2, 77, 1));
+    share_line(4, m.line_at(2, 77, 1));
+    expect_snooped(m.line_at(2, 77, 1), 64'h1 << 3, "RdShared of an owned line after MBIST");
+    wait_idle();
+    expect_clean_logs("after an MBIST run with a start in its last busy cycle");
+    flush_all_caches();
+    m.memory_latency = 128;
+    reg_write(REG_CTRL, 32'h0);
+    mesh_cycles(40);
 
     // Stuck bits: bank 2 tag macro 1, then line-buffer macro 3, then bank 0 sharer macro 2
     plant_stuck(0, "u_bank2.g_quad[1].u_tag", 77, 128'h1 << 40, '0);
@@ -992,6 +1118,8 @@ module ha_tb;
     logic [31:0] fatal;
     longint bi_before;
     int count;
+    logic [37:0] held_lines[$];
+    int short_keys[$];
     bring_up();
 
     // Single error in a tag way
@@ -1031,6 +1159,59 @@ module ha_tb;
       reg_write(REG_ECC_CORR, 32'h0);
       clear_all();
     end
+
+    // Fills stay out of a bank while its corrected replay waits. Bank 2 cancels a read and turns away
+    // the read after it, and their corrected replays take the replay slot first, while bank 1 cancels
+    // a read of line `addr`, which core 44 holds dirty. Reads of new lines of that set follow. Live
+    // reads hold its other 15 ways, so a fill could only take the way of `addr` and evict a line
+    // whose read has already sent MemRd. Short reads leave tracker entries 5 to 7 free among the
+    // live ones, and the three reads take them in order.
+    m.memory_latency = 20;
+    addr = m.line_at(1, 52, 0);
+    own_line(44, addr, 1'b1);
+    for (int t = 1; t < 16; t++) begin
+      void'(m.must_issue(t, 0, m.line_at(1, 52, t)));
+    end
+    wait_idle();
+    for (int entry = 0, t = 1; entry < 18; entry++) begin
+      if (entry >= 5 && entry <= 7) begin
+        short_keys.push_back(m.must_issue(entry + 50, 0, m.line_at(0, 52, entry)));
+      end else begin
+        other = m.line_at(1, 52, t);
+        m.memory_latency_override[other] = 300;
+        m.memrd_cycle.delete(other);
+        m.bi_watch[other] = 1'b1;
+        held_lines.push_back(other);
+        void'(m.must_issue(t + 16, 0, other));
+        t++;
+      end
+    end
+    foreach (short_keys[i]) begin
+      wait_request(short_keys[i]);
+    end
+    while (!all_launched(held_lines)) begin
+      @(posedge mesh_clk);
+    end
+    mesh_cycles(10);
+    plant_flip(0, "u_bank2.g_quad[0].u_tag", 52, 128'h1 << 9);
+    plant_flip(1, "u_bank1.g_quad[3].u_tag", 52, 128'h1 << (32 * 3 + 26));
+    mesh_cycles(4);
+    m.bi_watch[addr] = 1'b1;
+    m.snooped_cores.delete(addr);
+    void'(m.must_issue(45, 0, m.line_at(2, 52, 1)));
+    void'(m.must_issue(46, 0, m.line_at(2, 53, 1), 3));
+    void'(m.must_issue(47, 0, addr, 4));
+    for (int i = 0; i < 3; i++) begin
+      void'(m.must_issue(48 + i, 0, m.line_at(1, 52, 16 + i), 13 + 2 * i));
+    end
+    wait_idle();
+    m.memory_latency_override.delete();
+    m.bi_watch.delete();
+    expect_snooped(addr, 64'h1 << 44, "read cancelled by an ECC error while reads of its set wait");
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'd2, "single tag errors in bank 1 and bank 2");
+    reg_write(REG_ECC_CORR, 32'h0);
+    clear_all();
+    m.memory_latency = 128;
 
     // Double error in tag way 7 of an empty set. The raw word reads as line `fake` shared by core 0, so a
     // match would show as a snoop of core 0 and a victim choice as a back-invalidation of `fake`.
@@ -1617,6 +1798,9 @@ module ha_tb;
     int key;
     int done;
     int core;
+    int short_keys[$];
+    int hole;
+    int holes[4] = '{13, 4, 9, 17};
     longint bi_before;
     bring_up();
 
@@ -1715,6 +1899,35 @@ module ha_tb;
       m.fail($sformatf("16 misses in full sets caused %0d back-invalidations", m.bi_snoops_seen - bi_before));
     end
 
+    // BI reuse: the same 8 sets made all dirty, then two rounds of 16 misses evict a dirty line each.
+    // SnpResp and SnpData now come together, so every BI entry, used twice, has to wait for the
+    // MemWrAck of its MemWr after its last SnpResp. An entry freed earlier leaves that MemWrAck to
+    // PROTO_ERR.
+    for (int s = 0; s < 8; s++) begin
+      for (int t = 16; t < 18; t++) begin
+        addr = m.line_at(s % 4, 180 + s / 4, t);
+        m.write_policy[m.line_key(40 + s, addr)] = 1;
+        void'(m.must_issue(40 + s, 1, addr));
+      end
+    end
+    wait_idle();
+    for (int round = 0; round < 2; round++) begin
+      m.bi_active_peak = 0;
+      bi_before = m.bi_snoops_seen;
+      for (int s = 0; s < 8; s++) begin
+        for (int t = 18 + 2 * round; t < 20 + 2 * round; t++) begin
+          addr = m.line_at(s % 4, 180 + s / 4, t);
+          m.write_policy[m.line_key(s + 8 * (t % 2), addr)] = 1;
+          void'(m.must_issue(s + 8 * (t % 2), 1, addr));
+        end
+      end
+      wait_idle();
+      m.info($sformatf("BI reuse, round %0d: %0d back-invalidations, at most %0d BI entries busy", round,
+                       m.bi_snoops_seen - bi_before, m.bi_active_peak));
+    end
+    m.write_policy.delete();
+    reg_expect(REG_PROTO_ERR, 32'h8000_00ff, 32'h0, "dirty victims in every BI entry, twice");
+
     // CAM timing: a read fills the last free way of a set whose other 15 lines have live reads, and a
     // read of another line of the set follows 1 to 6 cycles later. The second read must see the new
     // line's way as held, so it waits rather than evict a line with an open transaction.
@@ -1746,8 +1959,15 @@ module ha_tb;
     m.memory_latency = 128;
 
     // MemRd on a replay: an older lookup evicts a line whose read follows 1 to 4 cycles later. The
-    // read must not send MemRd before the victim's dirty data is acknowledged by memory.
+    // read must not send MemRd before the victim's dirty data is acknowledged by memory. A clean
+    // victim in set 160 of bank 0, taken just before, holds BI entry 0 and frees first, so the read
+    // has to wait for a BI entry other than the lowest. Short reads leave three tracker entries free
+    // among the live ones, so that the waiting read sits in a different entry each time.
     m.memory_latency = 20;
+    for (int t = 0; t < 16; t++) begin
+      void'(m.must_issue(t + 1, 0, m.line_at(0, 160, t)));
+    end
+    wait_idle();
     for (int gap = 1; gap <= 4; gap++) begin
       addr = m.line_at(3, 150 + gap, 0);
       own_line(4, addr, 1'b1);
@@ -1755,14 +1975,32 @@ module ha_tb;
         void'(m.must_issue(10 + t, 0, m.line_at(3, 150 + gap, t)));
       end
       wait_idle();
-      for (int t = 1; t < 16; t++) begin
-        m.memory_latency_override[m.line_at(3, 150 + gap, t)] = 400;
-        void'(m.must_issue(30 + t, 0, m.line_at(3, 150 + gap, t)));
+      hole = holes[gap - 1];
+      live.delete();
+      short_keys.delete();
+      for (int entry = 0, t = 1; entry < 18; entry++) begin
+        if (entry > hole - 3 && entry <= hole) begin
+          short_keys.push_back(m.must_issue(55 + entry - hole, 0, m.line_at(2, 150 + gap, entry)));
+        end else begin
+          m.memory_latency_override[m.line_at(3, 150 + gap, t)] = 400;
+          m.memrd_cycle.delete(m.line_at(3, 150 + gap, t));
+          live.push_back(m.line_at(3, 150 + gap, t));
+          void'(m.must_issue(30 + t, 0, m.line_at(3, 150 + gap, t)));
+          t++;
+        end
       end
-      mesh_cycles(40);
+      foreach (short_keys[i]) begin
+        wait_request(short_keys[i]);
+      end
+      while (!all_launched(live)) begin
+        @(posedge mesh_clk);
+      end
+      mesh_cycles(10);
       m.bi_before_replay = m.bi_snoops_seen;
-      void'(m.must_issue(50, 0, m.line_at(3, 150 + gap, 16)));
-      void'(m.must_issue(9, 0, addr, gap));
+      void'(m.must_issue(51, 0, m.line_at(0, 160, 16 + gap)));
+      void'(m.must_issue(50, 0, m.line_at(3, 150 + gap, 16), 2));
+      key = m.must_issue(9, 0, addr, 2 + gap);
+      wait_request(key, 2000);
       wait_idle();
       m.memory_latency_override.delete();
       m.info($sformatf("MemRd on a replay, gap %0d: %0d BI snoops, line %0s evicted by the older lookup", gap,
