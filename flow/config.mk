@@ -70,6 +70,9 @@ export SETUP_MARGIN = 5
 export HOLD_MARGIN = 5
 # Input ports: +6 ps of hold at FF after sign-off's extraction, plus what the routed wires take back
 export INPUT_HOLD_MARGIN = 12
+# Hold buffers stop where a path would keep less setup slack than this: the link's west end is clocked
+# early and takes its hold buffers out of a setup budget of 384 ps
+export HOLD_SETUP_FLOOR = 20
 
 # Routing
 export ROUTE_ADJUST_LOW = 0.25

@@ -74,13 +74,13 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -recover_power 100
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_FLOOR)
 
 # Scan shift holds scan_en high; chains join neighbours, so their hold is repaired with it too.
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_FLOOR)
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 

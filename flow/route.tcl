@@ -24,7 +24,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Setup repair takes SLVT freely; spare slack goes back to power, which keeps SLVT under a quarter
 # of the cells.
 repair_timing -recover_power 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_FLOOR)
 
 # scan_en is a constant in every mode, so the timer gives its tree no slew and nothing above repairs
 # it, while sign-off checks its slew all the same. Its design repair runs with the constant lifted.
