@@ -13,8 +13,8 @@ The ports, registers and message rules are in the interface document, and
 the sizes and budgets are derived in the specification.
 
 Figures below name the run that made them, as in the runs table: layouts r5
-and r6, the whole sign-off run w6 (on r5), the sign-off command's timing of
-r6 (f6) and bench b1. Slack, power and IR drop rest on the SRAMs'
+and r9, the whole sign-off run w6 (on r5), the sign-off command's timing of
+r9 (f9) and bench b1. Slack, power and IR drop rest on the SRAMs'
 typical-only views and are estimates.
 
 Pins and edges
@@ -101,13 +101,13 @@ counts only once, less the amount by which the downstream tile's mean
 arrival is later than the upstream tile's. The flow repairs hold on every
 input port to 12 ps at FF on its own extraction (``INPUT_HOLD_MARGIN`` in
 the flow settings, against 5 ps on other paths), so that sign-off reads at
-least +6 ps on every input. The sign-off command's timing of layout r6 (run
-f6) reads the link inputs at FF at +16.1 ps or more (``vl_sb_in[330]``), the
-mesh stop inputs at +12.2 ps and the scan inputs at +11.3 ps, where the
+least +6 ps on every input. The sign-off command's timing of layout r9 (run
+f9) reads the link inputs at FF at +16.7 ps or more (``vl_sb_in[257]``), the
+mesh stop inputs at +16.5 ps and the scan inputs at +13.3 ps, where the
 whole run w6 on r5 read +3.5 ps on ``vl_nb_in[57]``. Every output of the
 block held at least +51.6 ps (w6). The repair costs the link's west end some
-setup: ``vl_nb_in[7]`` is the block's worst setup path on r6, at +8.0 ps at
-SS.
+setup, where the pass-through flops are clocked early: ``vl_nb_in[7]`` is
+the block's worst setup path on r9, at +16.7 ps at SS.
 
 Clocks
 ======

@@ -30,6 +30,14 @@ w5     sign-off    21       +21.8      0           +20.5/+6.6   0           pass
 f4     sign-off    21       n/a        n/a         n/a          0           n/a       61,073     `006 <006_register_file_grid_and_whole_run.rst>`_
 r5     routed      21       +18.8      0           +20.0/+4.9   0           0         61,420     `007 <007_scan_port_budgets_and_vt_recovery.rst>`_
 w6     sign-off    21       +24.2      0           +14.4/+3.5   0           pass      61,420     `007 <007_scan_port_budgets_and_vt_recovery.rst>`_
+r6     routed      21       +16.4      0           +35.1/+12.3  0           0         61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
+f6     sign-off    21       +8.0       0           +35.6/+11.3  n/a         n/a       61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
+r7     routed      21       +24.0      0           +22.0/+4.1   0           0         61,389     `008 <008_way_selects_input_hold_and_r9.rst>`_
+r8     routed      21       +19.2      0           +35.1/+12.2  0           0         61,608     `008 <008_way_selects_input_hold_and_r9.rst>`_
+f8     sign-off    21       +5.2       0           +35.4/+12.3  n/a         n/a       61,608     `008 <008_way_selects_input_hold_and_r9.rst>`_
+r9     routed      21       +19.5      0           +35.3/+12.3  0           0         61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
+f9     sign-off    21       +16.7      0           +35.6/+12.4  n/a         n/a       61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
+r10    routed      21       +19.5      0           +35.3/+12.3  0           0         61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
 =====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
 
 Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
@@ -46,7 +54,11 @@ only the router's own figure at routing), r4
 the layout with the register files' M8 lines, w4 the whole run on r3 that was stopped for w5, w5
 the whole run on r4, and f4 the sign-off command's IR, routing and faults checks on r4. r5 is the
 layout with the scan port budgets counted from the mean clock arrival and the Vt recovery after
-routing, and w6 the whole run on r5.
+routing, and w6 the whole run on r5. r6 is the layout with the filter bank's constant way-slot
+selects and the input hold margin, f6, f8 and f9 the sign-off command's slack and electrical checks
+alone on r6, r8 and r9, r7 a trial with a smaller input hold margin, r8 the layout with the scan
+enable tree repaired, r9 the layout whose hold repairs keep 20 ps of setup, and r10 a trial with the
+cut resistances set before extraction, which gave r9's figures again.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
 written by ``signoff run ... --record``, last by the whole run on r5 (w6).

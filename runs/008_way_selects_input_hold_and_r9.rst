@@ -1,0 +1,218 @@
+=======================================================
+008: way-slot selects, input hold margin and layout r9
+=======================================================
+
+This pass made the mutants check able to judge the design, repaired the input ports to a larger
+hold margin, gave the scan ports half of the shift period, repaired the scan enable tree's slew, and
+built the layout again from synthesis on the frozen floorplan, macro positions and power grid. Layout
+r9 is the one for the next whole run. r6 was the first build, r8 added the scan enable repair, and
+r7 and r10 were trials. Slack,
+power and IR drop rest on the SRAMs' typical-only views, so they are estimates.
+
+.. image:: img/r9_layout_21.png
+   :width: 480
+
+Way-slot selects
+================
+
+The mutant flow builds its own simulation model of the RTL, and that model computed the indexed
+part-selects of the filter bank's R4 merge wrongly whenever their base came from ``r4_way``
+(``tag_merged[32*r4_way[1:0] +: 32]``, the same for ``sharer_merged``, ``old_tag`` and
+``old_sharers``). Every fill into way slots 1 to 3 kept the old word, so the workload run failed
+with no mutant on, and the check never judged a mutant (w5, w6). The four selects now compare
+``r4_way[1:0]`` with each constant slot in a loop. No other part-select in rtl/ takes its base from
+a signal. The two planted faults in the merge were rewritten for the loop with the same slot bit
+stuck, and the faults check still catches all nine.
+
+Nothing in the function changed, and two proofs show it on the routed netlists of r6, r8 and r9,
+all with ``scan_en`` at 0 and the 40 macros compared at their pins:
+
+===============================================  ====================================
+proof                                            result, on each of r6, r8 and r9
+===============================================  ====================================
+routed netlist against the revised RTL           EQUIVALENT (exit 0)
+routed netlist against the RTL of 097880d        EQUIVALENT (exit 0)
+===============================================  ====================================
+
+The second is ``make equivalence_frozen``, which takes its reference from the RTL of that commit.
+Synthesis gave the same 85,760 cells and 11,777 registers as before.
+
+Mutants
+=======
+
+With the rewrite the mutants check ran to the end for the first time (signoff 1.6d, -j 6, 652 s)::
+
+   PASS  mutants      2 of 2 items passed, 652 s
+   figures: mutants_percent=86.667 control_mutants_percent=85
+
+That is 26 of 30 over all modules and 17 of 20 in control logic, against bars of 26 and 14. The
+'tool:' pending row is gone, and signoff/pending is empty. Seven mutants survived:
+
+=====  =======  ==================================================================================
+no.    draw     change
+=====  =======  ==================================================================================
+0      all      ha_tracker.sv:272, ``stage_entry == 6'(i)`` inverted in the eligible logic
+17     all      ha_reset_sync.sv:12, ``u_mesh_reset_sync.stage1_n`` stuck at 1
+18     all      ha_tracker.sv:200, the constant in ``corrected_pending[...] = 1'b1`` inverted
+20     all      a constant in ``memwr_v2`` inverted, in the logic of ``u_tracker.way_valid``
+93     control  ha_bi_table.sv:255, the reset value of ``write_acked`` stuck at 0
+104    control  ha_bi_table.sv:236, ``state[k] != BI_FREE`` stuck at 0 in ``empty``
+115    control  ha_mbist.sv:140, the match of ``if (start && allowed)`` stuck at 1
+=====  =======  ==================================================================================
+
+Each survivor then got a test in the bench, written from the interface document and the
+specification, that fails with that mutant on and passes without it:
+
+=====  ==============  ==========================================================================
+no.    run             test
+=====  ==============  ==========================================================================
+0      test=victims    a read of a victim's line waits in tracker entries 13, 4, 9 and 17 in turn
+                       behind a freeing BI entry, and must be answered after the MemWrAck
+18     test=ecc        a cancelled read of a dirty line in entry 7 while corrected replays hold
+                       the bank, then three fills into the set, which must not evict the live line
+93     test=victims    two rounds of dirty victims through every BI entry, with SnpResp and
+                       SnpData arriving together; PROTO_ERR must stay clear
+104    test=mbist      with only BI entry 15 active, STATUS must not show the slice idle and a
+                       BIST start must be refused
+115    test=mbist      a second start reaching the mesh domain in the run's last busy cycle must
+                       be ignored, and the filter must serve a snoop after the run
+=====  ==============  ==========================================================================
+
+With the same draw the check then caught 28 of 30 and 20 of 20 in control logic (PASS, 615 s,
+-j 4). Two survivors stay, with no test:
+
+* 17, the first flop of the mesh reset synchronizer stuck at 1. The mesh domain leaves reset one
+  edge earlier, and the documents leave that latency free. The second flop guards against
+  metastability, which a zero-delay simulation cannot show.
+* 20, the reset value of ``way_valid`` of tracker entry 11 inverted. The field is read only while
+  the entry is allocated, and allocation writes it on the same edge that takes the entry out of
+  reset's free state, so no output can change. The check's own proof did not finish in its time
+  limit, so this rests on reading the RTL, not on a proof.
+
+Each new test reaches only the one entry that its mutant changes, so the other entries of the same
+logic are covered by chance. The bench's twelve runs now take 42 to 47 s, against 40 s before.
+
+Input hold margin
+=================
+
+The thinnest hold in w6 was +3.5 ps at FF on ``vl_nb_in[57]``, and hold inside a block reads 4 to 6
+ps worse in a chip's flat timing. The flow's SDC now moves every input port's earliest arrival
+earlier by ``INPUT_HOLD_MARGIN`` - ``HOLD_MARGIN``, so the hold repairs at the tree and at global
+routing, and the routed repair, take the input paths to 12 ps instead of 5 (3 routed). The sign-off
+command's slack check of r9 alone (f9) reads every input group well over +6 ps at FF:
+
+=====================  =====================  ==============================
+inputs                 w6 on r5, FF hold      f9 on r9, FF hold
+=====================  =====================  ==============================
+``vl_*_in``            +3.5 ps                +16.7 ps (``vl_sb_in[257]``)
+``ms_*``               not read               +16.5 ps (``ms_dat_in_flit[285]``)
+``scan_in``            not read               +13.3 ps (``scan_in[18]``)
+``ahb_*``              not read               +38.8 ps (``ahb_hwdata[11]``)
+=====================  =====================  ==============================
+
+The repair added about 1,900 hold buffers (109,780 cells against 107,923), and at first it cost
+setup at the west end of the link. There the pass-through flops are clocked about 55 ps ahead of
+the reference register, and ``vl_nb_in[7]`` takes 500 ps outside, two weak inverters over 135 um of
+wire and two hold buffers placed at the tree stage. It was the block's worst setup path at sign-off,
++8.0 ps at SS on r6 and +5.2 ps on r8, although it holds +66 ps at FF once routed. The flow read it
+14 ps better than sign-off on r8 (+19.2 ps): 3 ps from the reference register, 3 ps on the port's
+wire and 7 ps in the four cells. From r9 on the hold repairs keep 20 ps of setup slack in the
+flow's reading (``HOLD_SETUP_FLOOR``), and that path reads +28.5 ps in the flow and +16.7 ps at
+sign-off, still the worst. Its two hold buffers stayed, though: the 11 ps it gained in the flow's
+reading are on the wire behind the second inverter, whose route changed with the few hold buffers
+that the floor left out elsewhere. So r9's setup rests partly on that route, and the floor alone is
+not shown to protect the path. An ECO that takes out hold buffers where FF hold is far over the
+margin and SS setup is thin would act on it directly; it was not written.
+
+=====  ===========================================  =============================================
+run    change                                       sign-off result (slack check alone)
+=====  ===========================================  =============================================
+r6     input hold margin 12 ps                      setup +8.0, FF hold +11.3 ps; electrical
+                                                    failed on the scan enable tree
+r7     ``INPUT_HOLD_MARGIN`` 9 ps (trial)           ``vl_sb_in[51]`` +3.6 ps at FF, under the 6
+                                                    ps asked for; stopped
+r8     scan enable tree repaired                    setup +5.2, FF hold +12.3 ps, all pass
+r9     hold repairs keep 20 ps of setup             setup +16.7, FF hold +12.4 ps, all pass
+r10    r9 with the cut resistances set in the       the same figures as r9: laypnr's extraction
+       database before extraction (trial)           does not read them; dropped
+=====  ===========================================  =============================================
+
+Scan enable slew
+================
+
+r6 failed sign-off's electrical check: 16 scan enable pins in the BIST controller and the line
+buffer had 0.337 ns of slew at SS against 0.32 ns, behind an INVx1. ``scan_en`` is a constant in
+every mode, so the timer gives its tree no slew and no repair looked at it. The route stage now lifts
+the constant for one ``repair_design`` after the hold repair, which found and mended that net. f8
+and f9 pass electrical, 19 of 19.
+
+Shift budget
+============
+
+The scan ports now have 2.5 ns each way in shift, half of the 5 ns period, and the specification
+derives the figure under Ports. On r5 the block's own part of the worst scan port paths took 542 ps
+(``scan_in``) and 513 ps (``scan_out``) at SS, so the budget needs no repair. The sign-off
+configuration states the shift window of the scan ports as a port limit of its own.
+
+Hand-off timing
+===============
+
+The flow's routed reports read the constraints before the wires, so the port budgets' reference
+register was chosen without wires. laypnr's database does not mark the SRAMs as blocks, and the
+reference was an SRAM clock pin 1 to 2.5 ps off the register that sign-off and the hand-off SDC take.
+The routed reports now extract first. ``make handoff_timing`` then reads each hand-off SDC in a
+fresh session with the hand-off netlist and SPEF alone, in the same engine as the flow's reports
+(r9 below, ``handoff_timing: PASS (tolerance 1.0 ps)``):
+
+======  ======  =====  ===========  ========  ==========
+mode    corner  check  flow report  hand-off  difference
+======  ======  =====  ===========  ========  ==========
+func    SS      setup  19.5         19.5      -0.0
+func    SS      hold   35.3         35.3      -0.0
+func    FF      setup  186.2        186.2     +0.0
+func    FF      hold   12.3         12.3      -0.0
+mbist   SS      setup  19.5         19.5      -0.0
+mbist   SS      hold   35.3         35.3      -0.0
+mbist   FF      setup  186.2        186.2     +0.0
+mbist   FF      hold   12.3         12.3      -0.0
+shift   SS      setup  143.2        143.2     +0.0
+shift   SS      hold   35.3         35.3      -0.0
+shift   FF      setup  507.1        507.1     +0.0
+shift   FF      hold   12.3         12.3      -0.0
+======  ======  =====  ===========  ========  ==========
+
+r6 and r8 agreed as closely (within 0.5 ps). Read in OpenSTA instead, the same views differed on r5
+by up to 17 ps, all from known differences between the two engines (listed in the tools notes), and
+not from the views.
+
+Layout r9 against r5
+====================
+
+===========================  ===================  ===================
+figure                       r5                   r9
+===========================  ===================  ===================
+flow setup WNS, SS           +18.8 ps             +19.5 ps
+flow hold WNS, SS / FF       +20.0 / +4.9 ps      +35.3 / +12.3 ps
+sign-off setup WNS, SS       +24.2 ps (w6)        +16.7 ps (f9)
+sign-off hold WNS, FF        +3.5 ps (w6)         +12.4 ps (f9)
+sign-off slack, electrical   63/63, 19/19 (w6)    63/63, 19/19 (f9)
+port registers off mean      21.5 ps              20.5 ps
+mesh_clk insertion, SS       398.0 ps             428.6 ps
+cells routed                 107,923              109,780
+standard cell area           16,005 um2           16,194 um2
+SLVT share                   22.0%                22.0%
+router DRC                   0                    0
+make own                     pass                 pass
+===========================  ===================  ===================
+
+Cells and area are counted from the routed DEF without fillers and taps. The flow figures are from
+the final reports with the wires extracted before the constraints, except r5's, which predate that.
+The mean insertion delay rose by 31 ps with the rebuild, with the same tree settings; the cause was
+not looked into, and the port registers stay within 20.5 ps of the mean.
+
+Not run
+=======
+
+The whole sign-off run on r9 has not been made yet. f6, f8 and f9 ran the slack and electrical
+checks alone (f6 also sdc, whose port audits were still running when this was written), and the
+mutants and faults checks ran on the RTL and bench alone. gatesim has not run on the new bench.
