@@ -901,15 +901,32 @@ module ha_tb;
     end
   endtask
 
-  // One MBIST run, checked against the expected fail bits. With late_start, a second start is written
-  // so that it reaches the mesh domain in the last busy cycle, which BIST_CYCLES puts 5,123 cycles
-  // after the accepted one: it leaves from a fab edge exactly 5,123 mesh periods after the first
-  // start's edge, so both writes meet mesh_clk at the same phase and take the same number of cycles.
-  task automatic run_mbist(input logic [31:0] fail_lo, input logic [7:0] fail_hi, input bit print_cycles,
-                           input bit late_start = 1'b0);
+  // Progress of the MBIST procedure, for the traffic that runs beside it
+  int mbist_idle_reads = 0;
+  int mbist_starts_written = 0;
+  int mbist_runs_ended = 0;
+  bit mbist_polling = 1'b0;
+  logic [39:0] mbist_kept_fail = '0;
+
+  function automatic void end_mbist_run();
+    mbist_polling = 1'b0;
+    mbist_runs_ended++;
+  endfunction
+
+  // One MBIST run by the six steps that the interface document gives for software (Memory BIST,
+  // Starting a run), checked against the expected fail bits. A refused start goes back to step 2, and
+  // a refusal beyond refusals_expected is an error, since only the bench sends requests. With
+  // from_start the run begins at step 3, as step 6 of the run before allows.
+  task automatic run_mbist(input logic [31:0] fail_lo, input logic [7:0] fail_hi, input bit from_start = 1'b0,
+                           input bit enable_after = 1'b1, input int refusals_expected = 0,
+                           input bit print_cycles = 1'b0, input bit late_start = 1'b0);
     logic [31:0] status;
     logic [31:0] value;
+    logic [39:0] fail_read;
+    bit fail_expected;
     longint start;
+    int refusals;
+    bit accepted;
     bit busy_seen;
     realtime first_edge;
     realtime first_phase;
@@ -922,89 +939,176 @@ module ha_tb;
     longint first_cycle;
     longint last_cycle;
     bit late_done;
-    late_done = !late_start;
-    if (late_start) begin
-      timed_start(first_edge, first_phase, first_cycle);
-      first_mesh_edge = first_edge - first_phase;
-    end else begin
-      reg_write(REG_BIST_CTRL, 32'h1);
-    end
+    fail_expected = (fail_lo != 0) || (fail_hi != 0);
+    refusals = 0;
+    accepted = 1'b0;
+    status = '0;
     start = m.cycle;
-    busy_seen = 1'b0;
-    do begin
-      mesh_cycles(250);
-      if (!late_done && m.cycle - first_cycle > 4500) begin
-        late_done = 1'b1;
 
-        // Stretch one fab cycle so that a fab edge falls exactly on the target time
-        period = (mesh_edge_time - first_mesh_edge) / real'(m.cycle - first_cycle);
-        target = first_edge + 5123.0 * period;
+    // Step 1, ENABLE cleared
+    if (!from_start) begin
+      reg_write(REG_CTRL, 32'h0);
+    end
+
+    while (!accepted) begin
+      // Step 2, wait for an idle slice
+      if (!from_start || refusals > 0) begin
+        start = m.cycle;
         do begin
-          @(posedge fab_clk);
-          ahead = target - $realtime;
-        end while (ahead > 16.0);
-        fab_stretch_ns = ahead - 4.0 * $floor(ahead / 4.0);
-        while ($realtime < target - 1.5 * fab_period_ns) begin
-          @(posedge fab_clk);
+          reg_read(REG_STATUS, status);
+          if (status[31:3] != 0 || status[2]) begin
+            m.fail($sformatf("STATUS reads %h before an MBIST start", status));
+          end
+          if (m.cycle - start > 20000) begin
+            m.fail("slice not idle 20000 cycles after ENABLE was cleared for MBIST");
+            end_mbist_run();
+            return;
+          end
+        end while (!status[1]);
+        mbist_idle_reads++;
+      end
+
+      // Step 3, start
+      mbist_polling = 1'b1;
+      late_done = !late_start;
+      if (late_start) begin
+        timed_start(first_edge, first_phase, first_cycle);
+        first_mesh_edge = first_edge - first_phase;
+      end else begin
+        reg_write(REG_BIST_CTRL, 32'h1);
+      end
+      mbist_starts_written++;
+      start = m.cycle;
+      busy_seen = 1'b0;
+
+      // Step 4, poll until done or refused
+      do begin
+        mesh_cycles(250);
+
+        // Not part of the procedure: with late_start a second start is written so that it reaches
+        // the mesh domain in the last busy cycle, which BIST_CYCLES puts 5,123 cycles after the
+        // accepted one. It leaves from a fab edge exactly 5,123 mesh periods after the first start's
+        // edge, so both writes meet mesh_clk at the same phase and take the same number of cycles.
+        if (!late_done && m.cycle - first_cycle > 4500) begin
+          late_done = 1'b1;
+
+          // Stretch one fab cycle so that a fab edge falls exactly on the target time
+          period = (mesh_edge_time - first_mesh_edge) / real'(m.cycle - first_cycle);
+          target = first_edge + 5123.0 * period;
+          do begin
+            @(posedge fab_clk);
+            ahead = target - $realtime;
+          end while (ahead > 16.0);
+          fab_stretch_ns = ahead - 4.0 * $floor(ahead / 4.0);
+          while ($realtime < target - 1.5 * fab_period_ns) begin
+            @(posedge fab_clk);
+          end
+
+          // Second start, which the slice must ignore
+          timed_start(last_edge, last_phase, last_cycle);
+          if (last_edge - target > 0.002 || target - last_edge > 0.002 || last_phase - first_phase > 0.002
+              || first_phase - last_phase > 0.002) begin
+            m.fail($sformatf("bench: late MBIST start from a fab edge at %0.3f ns, phase %0.3f ns, wanted %0.3f ns and %0.3f ns",
+                             last_edge, last_phase, target, first_phase));
+          end
         end
 
-        // Second start, which the slice must ignore
-        timed_start(last_edge, last_phase, last_cycle);
-        if (last_edge - target > 0.002 || target - last_edge > 0.002 || last_phase - first_phase > 0.002
-            || first_phase - last_phase > 0.002) begin
-          m.fail($sformatf("bench: late MBIST start from a fab edge at %0.3f ns, phase %0.3f ns, wanted %0.3f ns and %0.3f ns",
-                           last_edge, last_phase, target, first_phase));
+        reg_read(REG_BIST_STATUS, status);
+        if (status[31:4] != 0) begin
+          m.fail($sformatf("BIST_STATUS reads %h, with bits above 3 set", status));
         end
-      end
-      reg_read(REG_BIST_STATUS, status);
-      if (status[1]) begin
-        busy_seen = 1'b1;
-        if (status[0]) begin
-          m.fail("BIST_STATUS shows done while busy");
+        if (status[1]) begin
+          busy_seen = 1'b1;
+          if (status[0]) begin
+            m.fail("BIST_STATUS shows done while busy");
+          end
+          if (status[2]) begin
+            m.fail("BIST_STATUS shows refused while busy");
+          end
         end
+        if ((status[1] || status[0]) && status[3] && !fail_expected) begin
+          m.fail($sformatf("BIST_STATUS reads %h in a run that must pass", status));
+        end
+        if (m.cycle - start > 9000) begin
+          m.fail("MBIST neither done nor refused 9000 cycles after its start");
+          end_mbist_run();
+          return;
+        end
+      end while (!status[0] && !status[2]);
+
+      if (status[2]) begin
+        refusals++;
+        m.info($sformatf("MBIST start refused, BIST_STATUS %h, back to the STATUS reads", status));
+        if (status[1:0] != 2'b00 || busy_seen) begin
+          m.fail($sformatf("refused MBIST start with BIST_STATUS %h, busy seen %0d", status, busy_seen));
+        end
+        if (status[3] != (mbist_kept_fail != 0)) begin
+          m.fail($sformatf("refused MBIST start shows any-fail %0d, the last run left fail bits %h", status[3],
+                           mbist_kept_fail));
+        end
+        if (refusals > refusals_expected) begin
+          m.fail($sformatf("MBIST start refused on a disabled slice that the bench left idle (%0d refusals)", refusals));
+          if (refusals > refusals_expected + 1) begin
+            end_mbist_run();
+            return;
+          end
+        end
+      end else begin
+        accepted = 1'b1;
       end
-      if (m.cycle - start > 9000) begin
-        m.fail("MBIST not done 9000 cycles after its start");
-        return;
-      end
-    end while (!status[0] || status[1]);
+    end
+    mbist_polling = 1'b0;
     if (!busy_seen) begin
       m.fail("MBIST never showed busy");
     end
-    if (status[2]) begin
-      m.fail("accepted MBIST start shows refused");
+    if (refusals != refusals_expected) begin
+      m.fail($sformatf("%0d refused MBIST starts, expected %0d", refusals, refusals_expected));
     end
-    if (status[3] != ((fail_lo != 0) || (fail_hi != 0))) begin
+    if (status[3] != fail_expected) begin
       m.fail($sformatf("BIST_STATUS any-fail is %0d", status[3]));
     end
+
+    // Step 5, fail bits and cycle count
     reg_read(REG_BIST_FAIL_LO, value);
+    fail_read[31:0] = value;
     if (value !== fail_lo) begin
       m.fail($sformatf("BIST_FAIL_LO is %h, expected %h", value, fail_lo));
     end
     reg_read(REG_BIST_FAIL_HI, value);
-    if (value[7:0] !== fail_hi) begin
-      m.fail($sformatf("BIST_FAIL_HI is %h, expected %h", value, fail_hi));
+    fail_read[39:32] = value[7:0];
+    if (value !== {24'h0, fail_hi}) begin
+      m.fail($sformatf("BIST_FAIL_HI is %h, expected %h", value, {24'h0, fail_hi}));
     end
+    mbist_kept_fail = fail_read;
     reg_read(REG_BIST_CYCLES, value);
     m.info($sformatf("MBIST took %0d cycles by BIST_CYCLES, done seen %0d cycles after the start write", value,
                    m.cycle - start));
     if (print_cycles) begin
       $display("FIGURE mbist_cycles %0d", value);
     end
-    if (value < 5120 || value >= 6000) begin
-      m.fail($sformatf("BIST_CYCLES is %0d, expected 5120 to 5999", value));
+    if (value !== 32'd5123) begin
+      m.fail($sformatf("BIST_CYCLES is %0d, expected 5123", value));
     end
+
+    // Step 6, ENABLE set unless another run follows
+    if (enable_after) begin
+      reg_write(REG_CTRL, 32'h1);
+    end
+    end_mbist_run();
   endtask
 
   task automatic test_mbist();
     int key;
-    logic [31:0] status;
+    int idle_reads;
+    int starts;
+    int ended;
+    logic [37:0] early_line;
     longint bi_before;
     bring_up();
     mixed_traffic(150, 8, 4);
     wait_idle();
 
-    // Refused while enabled
+    // Not the procedure: the start is written while ENABLE is 1, and must be refused
     reg_write(REG_BIST_CTRL, 32'h1);
     mesh_cycles(60);
     reg_expect(REG_BIST_STATUS, 32'h7, 32'h4, "MBIST start while ENABLE is 1");
@@ -1039,6 +1143,8 @@ module ha_tb;
     end
     m.info($sformatf("%0d BI entry still active, home ID 79 %0s among them", m.bi_active_count(),
                      (m.home_owed[79] > 0) ? "is" : "is not"));
+
+    // Not the procedure: the start is written although STATUS shows the slice busy, and must be refused
     reg_write(REG_CTRL, 32'h0);
     mesh_cycles(20);
     reg_expect(REG_STATUS, 32'h6, 32'h0, "STATUS while a back-invalidation entry is active");
@@ -1051,13 +1157,11 @@ module ha_tb;
     reg_expect(REG_STATUS, 32'h7, 32'h3, "STATUS after the back-invalidations");
     reg_write(REG_CTRL, 32'h1);
 
+    // A run with a second start in its last busy cycle
     flush_all_caches();
-    reg_write(REG_CTRL, 32'h0);
-    mesh_cycles(40);
-    run_mbist(32'h0, 8'h0, 1'b1, 1'b1);
+    run_mbist(32'h0, 8'h0, .print_cycles(1'b1), .late_start(1'b1));
 
-    // The start in the last busy cycle was ignored, and the filter works again after its clear
-    reg_write(REG_CTRL, 32'h1);
+    // The late start was ignored, and the filter works again after its clear
     wait_credits();
     m.memory_latency = 20;
     own_line(3, m.line_at(2, 77, 1), 1'b1);
@@ -1068,32 +1172,61 @@ module ha_tb;
     expect_clean_logs("after an MBIST run with a start in its last busy cycle");
     flush_all_caches();
     m.memory_latency = 128;
-    reg_write(REG_CTRL, 32'h0);
-    mesh_cycles(40);
 
-    // Stuck bits: bank 2 tag macro 1, then line-buffer macro 3, then bank 0 sharer macro 2
+    // Stuck bit in bank 2 tag macro 1, the run of the worked example
     plant_stuck(0, "u_bank2.g_quad[1].u_tag", 77, 128'h1 << 40, '0);
-    run_mbist(32'h1 << 17, 8'h0, 1'b0);
+    run_mbist(32'h1 << 17, 8'h0);
     clear_all();
-    plant_stuck(0, "u_line_buffer.g_slice[3].u_rf", 9, 128'h1 << 5, 128'h1 << 5);
-    run_mbist(32'h0, 8'h08, 1'b0);
-    clear_all();
+
+    // Stuck bit in bank 0 sharer macro 2. A request reaches the slice between steps 2 and 3, so the
+    // first start is refused, and the procedure goes back to step 2 and reads STATUS until the request
+    // is served. Memory answers it late so that it is still open when step 2 begins again.
     plant_stuck(0, "u_bank0.g_quad[2].u_sharer", 200, 128'h1 << 100, 128'h1 << 100);
-    run_mbist(32'h1 << 6, 8'h0, 1'b0);
+    m.memory_latency = 400;
+    early_line = m.line_at(1, 150, 40);
+    idle_reads = mbist_idle_reads;
+    ended = mbist_runs_ended;
+    key = -1;
+    fork
+      run_mbist(32'h1 << 6, 8'h0, .enable_after(1'b0), .refusals_expected(1));
+      begin
+        wait (mbist_idle_reads != idle_reads || mbist_runs_ended != ended);
+        if (mbist_runs_ended == ended) begin
+          key = m.must_issue(30, 0, early_line);
+        end
+      end
+    join
+    wait_request(key);
+    m.memory_latency = 128;
+    clear_all();
+
+    // The runs clear the filter, so core 30 drops the line too
+    m.lines.delete(early_line);
+
+    // Stuck bit in line-buffer macro 3, in a run that follows at once
+    plant_stuck(0, "u_line_buffer.g_slice[3].u_rf", 9, 128'h1 << 5, 128'h1 << 5);
+    run_mbist(32'h0, 8'h08, .from_start(1'b1), .enable_after(1'b0));
     clear_all();
 
     // A request sent while MBIST runs waits until the filter is clear again
-    reg_write(REG_BIST_CTRL, 32'h1);
-    mesh_cycles(100);
-    key = m.must_issue(11, 1, m.line_at(3, 3, 3));
-    do begin
-      mesh_cycles(250);
-      if (!m.pending.exists(key)) begin
-        m.fail("request answered while MBIST runs");
+    starts = mbist_starts_written;
+    ended = mbist_runs_ended;
+    key = -1;
+    fork
+      run_mbist(32'h0, 8'h0, .from_start(1'b1));
+      begin
+        wait (mbist_starts_written != starts || mbist_runs_ended != ended);
+        mesh_cycles(100);
+        key = m.must_issue(11, 1, m.line_at(3, 3, 3));
+        while (mbist_polling) begin
+          @(posedge mesh_clk);
+          if (!m.pending.exists(key)) begin
+            m.fail("request answered while MBIST runs");
+            break;
+          end
+        end
       end
-      reg_read(REG_BIST_STATUS, status);
-    end while (!status[0] || status[1]);
-    reg_write(REG_CTRL, 32'h1);
+    join
     wait_request(key);
     wait_credits();
 
