@@ -210,9 +210,30 @@ the final reports with the wires extracted before the constraints, except r5's, 
 The mean insertion delay rose by 31 ps with the rebuild, with the same tree settings; the cause was
 not looked into, and the port registers stay within 20.5 ps of the mean.
 
+Bench and gate-level runs
+=========================
+
+Every MBIST run of the bench now follows the interface document's procedure step by step (write
+CTRL 0, poll STATUS until the slice is idle, start, poll BIST_STATUS until done or refused, read the
+results, write CTRL 1), with BIST_CYCLES checked at exactly 5,123 and a request sent between the
+idle read and the start so that the refusal branch runs. On the final bench, each check run alone:
+
+=========  =====================================================  ========
+check      result                                                 time
+=========  =====================================================  ========
+bench      16 of 16, twelve runs BENCH PASS, runs 46 s            --
+coverage   99.7% of lines, 99.2% of branches                      --
+mutants    28 of 30, 20 of 20 in control logic                    615 s
+faults     9 of 9 planted filter-bank faults caught               811 s
+gatesim    24 of 24 on r9's synthesized and routed netlists       283 s
+=========  =====================================================  ========
+
+No run resets the block during MBIST, and no start lands in the filter clear after a run, so those
+rows of the interface document are not exercised by the bench.
+
 Not run
 =======
 
 The whole sign-off run on r9 has not been made yet. f6, f8 and f9 ran the slack and electrical
 checks alone (f6 also sdc, whose port audits were still running when this was written), and the
-mutants and faults checks ran on the RTL and bench alone. gatesim has not run on the new bench.
+mutants, faults and gatesim checks ran alone as listed above.
