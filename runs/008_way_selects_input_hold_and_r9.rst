@@ -133,7 +133,7 @@ r7     ``INPUT_HOLD_MARGIN`` 9 ps (trial)           ``vl_sb_in[51]`` +3.6 ps at 
                                                     ps asked for; stopped
 r8     scan enable tree repaired                    setup +5.2, FF hold +12.3 ps, all pass
 r9     hold repairs keep 20 ps of setup             setup +16.7, FF hold +12.4 ps, all pass
-r10    r9 with the cut resistances set in the       the same figures as r9: laypnr's extraction
+r10    r9 with the cut resistances set in the       the same figures as r9: the flow's extraction
        database before extraction (trial)           does not read them; dropped
 =====  ===========================================  =============================================
 
@@ -158,8 +158,9 @@ Hand-off timing
 ===============
 
 The flow's routed reports read the constraints before the wires, so the port budgets' reference
-register was chosen without wires. laypnr's database does not mark the SRAMs as blocks, and the
-reference was an SRAM clock pin 1 to 2.5 ps off the register that sign-off and the hand-off SDC take.
+register was chosen without wires. The layout tool's database does not mark the SRAMs as blocks (see
+the tools notes), and the reference was an SRAM clock pin 1 to 2.5 ps off the register that sign-off
+and the hand-off SDC take.
 The routed reports now extract first. ``make handoff_timing`` then reads each hand-off SDC in a
 fresh session with the hand-off netlist and SPEF alone, in the same engine as the flow's reports
 (r9 below, ``handoff_timing: PASS (tolerance 1.0 ps)``):
