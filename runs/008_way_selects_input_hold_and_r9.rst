@@ -124,6 +124,29 @@ that the floor left out elsewhere. So r9's setup rests partly on that route, and
 not shown to protect the path. An ECO that takes out hold buffers where FF hold is far over the
 margin and SS setup is thin would act on it directly; it was not written.
 
+Why sign-off reads that path 11.8 ps worse than the flow on r9 (+16.7 against +28.5 ps) was found by
+timing it in OpenSTA at SS with r9's hand-off SDC for the functional mode, once with the hand-off SPEF
+(the flow's extraction) and once with the SPEF that sign-off extracted for f9:
+
+=================================================  =========  =====================================
+timing of ``vl_nb_in[7]``, SS setup                slack      difference
+=================================================  =========  =====================================
+flow's own report                                  +28.5 ps   --
+OpenSTA, hand-off SDC and SPEF                     +28.55 ps  the engines agree
+OpenSTA, hand-off SDC, sign-off's SPEF             +20.10 ps  8.4 ps from the parasitics
+sign-off (f9)                                      +16.7 ps   3.4 ps from the reference register
+=================================================  =========  =====================================
+
+Sign-off extracts with the kit's extraction rules and its own via resistances, and the flow's
+extraction counts no via resistance (r10). On this net sign-off's extraction reads the second
+inverter's load 13.4 fF against 12.5 fF and its delay 3.5 ps longer, and the port's own wire 1.9 ps
+longer. The rest is the port budgets' reference register: each side picks the register clock pin
+nearest the mean arrival on its own extraction, ``u_mbist.rf_bist_waddr[3]`` in the flow and
+``u_tracker.g_entry[0].field_addr[8]`` at sign-off, which arrives 3.4 ps later. So the flow is
+optimistic on long wires, and the 20 ps that ``HOLD_SETUP_FLOOR`` keeps in the flow's reading is
+worth about 8 ps at sign-off on such a path. These runs were made by hand on r9's files and are not
+part of any make target.
+
 =====  ===========================================  =============================================
 run    change                                       sign-off result (slack check alone)
 =====  ===========================================  =============================================
