@@ -231,8 +231,12 @@ make own                     pass                 pass
 
 Cells and area are counted from the routed DEF without fillers and taps. The flow figures are from
 the final reports with the wires extracted before the constraints, except r5's, which predate that.
-The mean insertion delay rose by 31 ps with the rebuild, with the same tree settings; the cause was
-not looked into, and the port registers stay within 20.5 ps of the mean.
+The mean insertion delay rose by 31 ps with the rebuild, with the same tree settings. The tree
+stage's log shows why: for the same 11,698 sinks the tree builder made 1,012 buffers with paths 9 to
+11 deep on r9, against 909 buffers 8 to 11 deep on r5 (leaf buffers 771 against 737), and the
+balancing takes every branch to the deepest one, so the tree's own latency moved from 372.5 to 390.2
+ps to 397.8 to 416.0 ps at the same skew (18 ps). The extra level comes from the new placement of
+the rebuilt netlist, not from a setting. The port registers stay within 20.5 ps of the mean.
 
 Bench and gate-level runs
 =========================
