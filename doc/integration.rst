@@ -302,7 +302,8 @@ Liberty       timing model of the functional mode at SS (0.63 V, 100 C) and
 netlist       routed Verilog netlist, flat, with the scan chains stitched
 SPEF          extracted parasitics with coupling, one file for SS and one for
               FF, which hold the same values because the platform has one
-              set of extraction rules
+              set of extraction rules. It is the flow's extraction, which
+              counts no via resistance (see What the chip must time flat)
 SDC           one file for each of the func, mbist and shift modes. Each
               stands alone, with no source line, and gives every port delay
               against a named register clock pin of the routed block, the
@@ -350,6 +351,14 @@ What the chip must time flat
   netlist and SPEF at FF. Hold inside a block has read 4 to 6 ps worse in
   flat timing at a top than in the block alone, which is as much as the
   link inputs' sign-off margin.
+* The block's parasitics as sign-off extracts them. The hand-off SPEF is
+  the flow's extraction, which counts no via resistance and reads long
+  wires lighter than sign-off's extraction with the kit's rules. On layout
+  r9 the block's worst setup path (``vl_nb_in[7]`` at SS) read 8.4 ps
+  slower with sign-off's parasitics than with the SPEF, the same SDC and
+  the same timer (record 008). A chip that extracts the block from its GDS
+  or DEF with the kit's rules sees sign-off's figures; one that reads the
+  SPEF should keep that much margin on the block's long port wires.
 * Scan shift, from the shift constraints with the netlist and SPEF, since
   the model has no shift mode. That covers the scan ports at 200 MHz and
   both clock ports fed in phase.
