@@ -194,9 +194,10 @@ $(HANDOFF)/chain_order.csv: $(FLOW_BUILD)/final.v scripts/scan_shift/chains.py
 	  | tee $(LOGS)/chain_order.log | tail -n 2
 
 # Worst slack of the hand-off views in a fresh timer session per mode and corner, against the flow's
-# final reports, which are only read (make final writes them)
+# final reports, which are made first when missing (a clean checkout has none)
 .PHONY: handoff_timing
-handoff_timing: $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF_SPEF) $(HANDOFF_SDC:constraints/%=$(HANDOFF)/sdc/%)
+handoff_timing: $(HANDOFF)/$(DESIGN_TOP).v $(HANDOFF_SPEF) $(HANDOFF_SDC:constraints/%=$(HANDOFF)/sdc/%) \
+  $(call stage_reports,10_final)
 	@mkdir -p $(LOGS)
 	python3 scripts/handoff_timing.py --views $(HANDOFF) --reports $(REPORTS) --corners $(POST_CTS_CORNERS) \
 	  --timer $(TIMER) --threads $(THREADS) --work $(LOGS)/handoff_timing 2>&1 | tee $(LOGS)/handoff_timing.log
