@@ -259,6 +259,17 @@ gatesim    24 of 24 on r9's synthesized and routed netlists       283 s
 No run resets the block during MBIST, and no start lands in the filter clear after a run, so those
 rows of the interface document are not exercised by the bench.
 
+Views and own checks from a clean checkout
+==========================================
+
+A clean checkout of 7c94ba3 (build linked to an empty folder) ran ``make views handoff_timing`` and
+then ``make own``. The flow rebuilt layout r9 exactly (its DEF is byte for byte the one of the whole
+run w7 below), ``make views`` wrote and checked all twelve views (``views: PASS``, 3,936 pins in the
+abstract and in the DEF), the hand-off timing agreed 12 of 12 within 0.0 ps as in the table above
+(``handoff_timing: PASS (tolerance 1.0 ps)``), and ``make own`` passed. The first try stopped,
+because ``make handoff_timing`` read the flow's final reports without making them, and a clean
+checkout has none. They are now its prerequisites.
+
 Not run
 =======
 
