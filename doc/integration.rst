@@ -13,8 +13,8 @@ The ports, registers and message rules are in the interface document, and
 the sizes and budgets are derived in the specification.
 
 Figures below name the run that made them, as in the runs table: layouts r5
-and r9, the whole sign-off run w6 (on r5), the sign-off command's timing of
-r9 (f9) and bench b1. Slack, power and IR drop rest on the SRAMs'
+and r9, the whole sign-off run w7 (on r9), the sign-off command's timing of
+r9 alone (f9, the same reports as w7) and bench b1. Slack, power and IR drop rest on the SRAMs'
 typical-only views and are estimates.
 
 Pins and edges
@@ -101,11 +101,11 @@ counts only once, less the amount by which the downstream tile's mean
 arrival is later than the upstream tile's. The flow repairs hold on every
 input port to 12 ps at FF on its own extraction (``INPUT_HOLD_MARGIN`` in
 the flow settings, against 5 ps on other paths), so that sign-off reads at
-least +6 ps on every input. The sign-off command's timing of layout r9 (run
-f9) reads the link inputs at FF at +16.7 ps or more (``vl_sb_in[257]``), the
-mesh stop inputs at +16.5 ps and the scan inputs at +13.3 ps, where the
-whole run w6 on r5 read +3.5 ps on ``vl_nb_in[57]``. Every output of the
-block held at least +51.6 ps (w6). The repair costs the link's west end some
+least +6 ps on every input. The whole run w7 on layout r9 reads the link
+inputs at FF at +16.7 ps or more (``vl_sb_in[257]``), the mesh stop inputs
+at +16.5 ps and the scan inputs at +13.3 ps, where the whole run w6 on r5
+read +3.5 ps on ``vl_nb_in[57]``. Every output of the block holds at least
++50.8 ps (w7). The repair costs the link's west end some
 setup, where the pass-through flops are clocked early: ``vl_nb_in[7]`` is
 the block's worst setup path on r9, at +16.7 ps at SS.
 
@@ -116,16 +116,16 @@ Clocks
 clock       port           period    uncertainty  insertion, SS   insertion, FF
                                      setup/hold
 ==========  =============  ========  ===========  ==============  ==============
-mesh_clk    ``mesh_clk``   909 ps    25 / 8 ps    372.6 ps        227.8 ps
-fab_clk     ``fab_clk``    4.0 ns    120 / 8 ps   117.4 ps        76.1 ps
+mesh_clk    ``mesh_clk``   909 ps    25 / 8 ps    399.3 ps        245.2 ps
+fab_clk     ``fab_clk``    4.0 ns    120 / 8 ps   114.4 ps         73.2 ps
 shift       both ports     5.0 ns    150 / 8 ps   as above        as above
 ==========  =============  ========  ===========  ==============  ==============
 
 Insertion delay is the mean arrival of the rising edge at the block's
 registers, midway between early and late, with a BUFx2_ASAP7_75t_R driving
-the clock port (whole run w6). The ``mesh_clk`` tree starts at the die
-centre, fed from the west pin, and holds the port registers within 20.5 ps
-of its mean arrival (w6, 21.5 ps by the flow's own count in r5, against
+the clock port (whole run w7). The ``mesh_clk`` tree starts at the die
+centre, fed from the west pin, and holds the port registers within 17.7 ps
+of its mean arrival (w7, 20.5 ps by the flow's own count in r9, against
 30 ps allowed). ``fab_clk`` has a small tree of its own at the east end.
 The Liberty views give the trees as clock tree path tables from the pin,
 without the driver, and the chip's tree balances the neighbouring tiles and
@@ -231,7 +231,7 @@ in 5,123 mesh cycles (bench b1), and the filter is cleared after it, about
 disabled and idle. The BIST registers, the start sequence, the macro index
 with instance names, the outcome of resets and traffic during a run and a
 worked example are in the interface document, section Memory BIST. The
-BIST mode's constraints time the run at speed, and the whole run w6 passed
+BIST mode's constraints time the run at speed, and the whole run w7 passed
 them at SS and FF (estimates).
 
 Scan
@@ -276,9 +276,9 @@ section.
 Drops add between the levels of the hierarchy, so the chip's IR-drop limit
 is shared out. The block's share is 3% per rail, 18.9 mV of the 0.63 V at
 the slow corner, and the chip's grid above the feed points must fit into
-the rest. With the workload's power (252.5 mW, of which 218.5 mW in the
-macros) the block's own drop is 14.3 mV on VDD and 17.4 mV on VSS (whole
-run w6, estimates). The sign-off report gives these as 2.04% and 2.48% of
+the rest. With the workload's power (253.5 mW, of which 218.5 mW in the
+macros) the block's own drop is 14.3 mV on VDD and 17.9 mV on VSS (whole
+run w7, estimates). The sign-off report gives these as 2.04% and 2.56% of
 its 0.70 V analysis supply, which are 2.3% and 2.8% of 0.63 V.
 
 Hand-off views
@@ -349,8 +349,10 @@ What the chip must time flat
 
 * The vertical link between abutted tiles, hold first, with each tile's
   netlist and SPEF at FF. Hold inside a block has read 4 to 6 ps worse in
-  flat timing at a top than in the block alone, which is as much as the
-  link inputs' sign-off margin.
+  flat timing at a top than in the block alone. The link inputs keep at
+  least +16.7 ps at FF in the block's sign-off (w7), which covers that,
+  but the margin across an abutment also depends on the two tiles' clock
+  arrivals (see Abutment and the link hold).
 * The block's parasitics as sign-off extracts them. The hand-off SPEF is
   the flow's extraction, which counts no via resistance and reads long
   wires lighter than sign-off's extraction with the kit's rules. On layout

@@ -270,9 +270,122 @@ abstract and in the DEF), the hand-off timing agreed 12 of 12 within 0.0 ps as i
 because ``make handoff_timing`` read the flow's final reports without making them, and a clean
 checkout has none. They are now its prerequisites.
 
+Whole run w7
+============
+
+``make signoff`` ran from a clean checkout of a160914 with build/ linked to an empty folder, on
+layout r9 rebuilt from synthesis (its DEF and netlist are byte for byte those of r9), with the
+sign-off command 1.6d at -j 12 and ``--record``. It started at 22:06 UTC and ended at 04:06 UTC
+(6 h 0 min, of which 9 min for the flow and GDS and 3 min for ``make own``), with:
+
+.. code-block:: text
+
+   SIGNOFF PASS bucheon_ha: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+================================================  ======  =============================================
+checks                                            result  items and figures
+================================================  ======  =============================================
+lock, design, size, structure, crossings          pass    2, 14, 2, 7, 9
+bench, coverage                                   pass    16; 99.7% lines, 99.2% branches
+mutants                                           pass    28 of 30 (93.3%), 20 of 20 in control logic
+gatesim, equiv, rtl                               pass    24, 6, 7
+faults                                            pass    9 of 9 planted filter-bank faults caught
+placement, macros, grid, routing                  pass    4, 11, 7, 6 (0 opens, 0 shorts)
+drc, lvs                                          pass    3, 7 (196 windows of 980, as the check draws)
+power, ir                                         pass    253.5 mW; 2.04% VDD, 2.56% VSS of 0.70 V
+parasitics, corners, electrical                   pass    3, 14, 19
+slack                                             pass    63 of 63: SS setup +16.7, FF hold +12.4 ps
+clocks                                            pass    24; mesh_clk 399.3 ps SS, port skew 17.7 ps
+sdc, constrained, exceptions                      pass    33, 26, 3 (the shift budget of 2.5 ns included)
+goals                                             pass    4 of 4
+frozen, antenna, rebuilt, levels, record          n/a     nothing to judge; record wrote the figures
+================================================  ======  =============================================
+
+Worst slack per mode (the timing reports are byte for byte those of f9):
+
+======  ======================  ===============================================================
+mode    worst                   path
+======  ======================  ===============================================================
+func    setup SS +16.7 ps       ``vl_nb_in[7]`` to ``u_passthru.nb_out[7]``
+func    hold FF +12.4 ps        ``u_tracker.state[9][1]`` to the scan input of
+                                ``u_tracker.ahead[2][0]``
+mbist   setup SS +16.7 ps       as func
+mbist   hold FF +12.4 ps        as func
+shift   setup SS +157.8 ps      ``u_ahb_regs.access_addr[2]`` to ``u_ahb_regs.ecc_corr_count[2]``
+                                (a crossing timed by its 909 ps maximum delay)
+shift   hold FF +12.4 ps        as func
+all     output setup SS         +82.1 ps (``vl_nb_out[199]``); +1,870 ps on ``scan_out[0]`` in
+                                shift
+all     output hold FF          +50.8 ps (``ms_dat_out_flit[575]``)
+======  ======================  ===============================================================
+
+IR drop and power rest on the SRAMs' typical-only views, as do the slack figures, so they are
+estimates. ``--record`` renewed runs/signoff.csv with this run's figures. Before and after, against
+the whole run w6 on r5:
+
+===============================  ===================  ===================
+figure                           w6 (r5)              w7 (r9)
+===============================  ===================  ===================
+verdict                          FAIL: 27 passed,     PASS: 29 passed
+                                 sdc failed, mutants
+                                 open
+setup slack, SS                  +24.2 ps             +16.7 ps
+hold slack, FF                   +3.5 ps              +12.4 ps
+mutants                          not judged           28/30, 20/20
+mesh_clk insertion, SS / FF      372.6 / 227.8 ps     399.3 / 245.2 ps
+port registers off mean, SS      20.5 ps              17.7 ps
+placed cells                     107,915              109,780
+cell area                        14,132.7 um2         14,321.4 um2
+wire length                      1.918 m              1.926 m
+power (workload, TT)             252.5 mW             253.5 mW
+IR drop VDD / VSS                2.04% / 2.48%        2.04% / 2.56%
+bench runs                       39 s                 52 s
+whole run                        4 h 30 min           6 h 0 min
+===============================  ===================  ===================
+
+The timing audit of the three modes took 5 h 35 min of the 6 h (the modes' port audits run two at a
+time, func and mbist from 22:57, shift from 01:39). For the first 2 h 40 min a ``--release`` run on
+the same layout ran beside it with 3 cores, see below, which slowed it.
+
+Release run
+===========
+
+``signoff run signoff/bucheon_ha.toml --release -j 3 --out build/signoff-release`` was started on
+the same layout at 22:19, beside w7. It passed every check it reached, 25 of them (the release bars
+let no open item pass, and none was open), and was stopped at 00:58, 2 h 39 min in, while its
+timing audit of the functional mode was about halfway, because it could not end before the session
+had to land. Its lines up to then:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  design       14 of 14 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  crossings    9 of 9 items passed, 428 s
+   PASS  equiv        6 of 6 items passed, 483 s
+   PASS  placement    4 of 4 items passed, 493 s
+   PASS  bench        16 of 16 items passed, 866 s
+   PASS  rtl          7 of 7 items passed, 1116 s
+   PASS  coverage     3 of 3 items passed, 1570 s
+   PASS  grid         7 of 7 items passed, 1757 s
+   PASS  power        4 of 4 items passed, 2014 s
+   PASS  lvs          7 of 7 items passed, 2122 s
+   PASS  gatesim      24 of 24 items passed, 2861 s
+   PASS  ir           2 of 2 items passed, 3056 s
+   PASS  macros       11 of 11 items passed, 3432 s
+   PASS  parasitics   3 of 3 items passed, 3455 s
+   PASS  electrical   19 of 19 items passed, 3456 s
+   PASS  slack        63 of 63 items passed, 3460 s
+   PASS  corners      14 of 14 items passed, 3460 s
+   PASS  drc          3 of 3 items passed, 5566 s
+   PASS  mutants      2 of 2 items passed, 5905 s
+
+The release verdict therefore has not been given. sdc, constrained, clocks, exceptions, routing,
+faults and goals were not reached under the release bars; w7 passed all of them.
+
 Not run
 =======
 
-The whole sign-off run on r9 has not been made yet. f6, f8 and f9 ran the slack and electrical
-checks alone (f6 also sdc, whose port audits were still running when this was written), and the
-mutants, faults and gatesim checks ran alone as listed above.
+The release run was stopped before its verdict (above). f6's sdc audit was stopped before it ended;
+w7 gives the sdc result with the 2.5 ns shift budget.

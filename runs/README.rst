@@ -38,6 +38,7 @@ f8     sign-off    21       +5.2       0           +35.4/+12.3  n/a         n/a 
 r9     routed      21       +19.5      0           +35.3/+12.3  0           0         61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
 f9     sign-off    21       +16.7      0           +35.6/+12.4  n/a         n/a       61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
 r10    routed      21       +19.5      0           +35.3/+12.3  0           0         61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
+w7     sign-off    21       +16.7      0           +35.6/+12.4  0           pass      61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
 =====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
 
 Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
@@ -58,7 +59,8 @@ routing, and w6 the whole run on r5. r6 is the layout with the filter bank's con
 selects and the input hold margin, f6, f8 and f9 the sign-off command's slack and electrical checks
 alone on r6, r8 and r9, r7 a trial with a smaller input hold margin, r8 the layout with the scan
 enable tree repaired, r9 the layout whose hold repairs keep 20 ps of setup, and r10 a trial with the
-cut resistances set before extraction, which gave r9's figures again.
+cut resistances set before extraction, which gave r9's figures again. w7 is the whole run on r9,
+made from a clean checkout.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
-written by ``signoff run ... --record``, last by the whole run on r5 (w6).
+written by ``signoff run ... --record``, last by the whole run on r9 (w7).
