@@ -256,8 +256,8 @@ faults     9 of 9 planted filter-bank faults caught               811 s
 gatesim    24 of 24 on r9's synthesized and routed netlists       283 s
 =========  =====================================================  ========
 
-No run resets the block during MBIST, and no start lands in the filter clear after a run, so those
-rows of the interface document are not exercised by the bench.
+In the bench of release 1.0 no run resets the block during MBIST, and no start lands in the filter
+clear after a run. After the release the mbist run gained both (see After release 1.0).
 
 Views and own checks from a clean checkout
 ==========================================
@@ -389,3 +389,17 @@ Not run
 
 The release run was stopped before its verdict (above). f6's sdc audit was stopped before it ended;
 w7 gives the sdc result with the 2.5 ns shift budget.
+
+After release 1.0
+=================
+
+The mbist run now also checks three rows of the interface document's Memory BIST section that no run
+reached: a start written during the filter clear after a run (accepted, the clear repeated after it,
+STATUS 0x2 then 0x3), a fabric reset during a run (the poll aborted, the fabric-side registers back
+at reset, the run ending with its planted fail and 5,123 cycles), and a mesh reset during a run
+(polls end with ERROR until the fabric side sees the mesh domain out of reset, every BIST register
+then reads 0, the clear runs, and a new run completes clean). Each check was seen to fail on a copy
+of the RTL or bench with the matching fault. Run alone on the new bench (not in a whole run): bench
+16 of 16 (runs 49 s), coverage 99.73% lines and 99.21% branches, mutants 28 of 30 and 20 of 20.
+gatesim was not run on it. Still not exercised: ENABLE written during the clear, both resets
+together during a run, and a reset at a run's first or last cycle.

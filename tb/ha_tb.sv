@@ -908,18 +908,178 @@ module ha_tb;
   bit mbist_polling = 1'b0;
   logic [39:0] mbist_kept_fail = '0;
 
+  // Start of the last BIST_STATUS poll that read busy. Done rises after it, so the filter clear that
+  // follows lasts at least 256 cycles from there.
+  longint mbist_busy_poll_cycle = 0;
+
   function automatic void end_mbist_run();
     mbist_polling = 1'b0;
     mbist_runs_ended++;
   endfunction
 
+  // A fabric reset during a BIST_STATUS poll. The poll is aborted, the run goes on, and the
+  // fabric-side registers read their reset values until software writes them again.
+  task automatic poll_across_fab_reset(input bit fail_expected);
+    logic [31:0] value;
+    int outcome;
+    fork
+      ahb_transfer(1'b0, REG_BIST_STATUS, '0, value, outcome);
+      begin
+        repeat (2) @(posedge fab_clk);
+        #(0.5);
+        fab_reset_pulse(64.0 + $urandom_range(20));
+      end
+    join
+    if (outcome != AHB_ABORTED) begin
+      m.fail($sformatf("BIST_STATUS poll cut by a fabric reset ended with outcome %0d, expected aborted", outcome));
+    end
+    reg_expect(REG_CTRL, 32'hffff_ffff, 32'h0, "CTRL after a fabric reset during MBIST");
+    reg_expect(REG_SLICE_ID, 32'hffff_ffff, 32'h0, "SLICE_ID after a fabric reset during MBIST");
+    reg_expect(REG_MEM_NODE, 32'hffff_ffff, 32'd64, "MEM_NODE after a fabric reset during MBIST");
+    reg_expect(REG_SCRUB, 32'hffff_ffff, 32'h0, "SCRUB after a fabric reset during MBIST");
+    reg_expect(REG_BIST_STATUS, 32'hffff_ffff, {28'h0, fail_expected, 3'b010},
+               "BIST_STATUS after a fabric reset during MBIST");
+
+    // The mesh copy is kept, but a later mesh reset would copy the fabric side
+    reg_write(REG_SLICE_ID, 32'(m.slice_id));
+    reg_write(REG_MEM_NODE, 32'(m.mem_node));
+  endtask
+
+  // A mesh reset during a run, with BIST_STATUS polled back to back across it. The fabric side sees
+  // each edge of the pin up to three fab cycles late and an ERROR response takes two, so a poll
+  // must end with ERROR if it ends over 20 ns after the pin falls and begins before the pin rises
+  // (10 ns allows for the address phase after the call), and with OKAY and 0 once it begins over
+  // 16 ns after the pin rises.
+  typedef struct {
+    realtime start;
+    realtime finish;
+    int outcome;
+    logic [31:0] value;
+  } poll_t;
+
+  task automatic poll_across_mesh_reset(input logic [39:0] fail_bits);
+    logic [31:0] value;
+    int outcome;
+    poll_t polls[$];
+    poll_t poll;
+    realtime fall;
+    realtime rise;
+    int errors;
+    int started;
+    bit reopened;
+    realtime ready_read;
+
+    // Results so far, which the reset must clear
+    reg_expect(REG_BIST_FAIL_LO, 32'hffff_ffff, fail_bits[31:0], "BIST_FAIL_LO before a mesh reset during MBIST");
+    reg_expect(REG_BIST_FAIL_HI, 32'hffff_ffff, {24'h0, fail_bits[39:32]},
+               "BIST_FAIL_HI before a mesh reset during MBIST");
+    reg_read(REG_BIST_CYCLES, value);
+    if (value == 0 || value >= 5123) begin
+      m.fail($sformatf("BIST_CYCLES is %0d in the middle of a run", value));
+    end
+
+    fall = -1.0;
+    rise = -1.0;
+    reopened = 1'b0;
+    started = 0;
+    fork
+      begin
+        while (!reopened) begin
+          poll.start = $realtime;
+          polls.push_back(poll);
+          started++;
+          ahb_transfer(1'b0, REG_BIST_STATUS, '0, value, outcome);
+          polls[polls.size() - 1].finish = $realtime;
+          polls[polls.size() - 1].outcome = outcome;
+          polls[polls.size() - 1].value = value;
+          reopened = rise >= 0.0 && outcome == AHB_OKAY && polls[polls.size() - 1].start >= rise;
+          if (!reopened && fall >= 0.0 && $realtime - fall > 2000.0) begin
+            m.fail("no BIST_STATUS poll ended with OKAY in 2000 ns from a mesh reset during MBIST");
+            break;
+          end
+        end
+
+        // Filter clear after the reset, and every BIST register at 0
+        ready_read = $realtime;
+        reg_expect(REG_STATUS, 32'hffff_ffff, 32'h2, "STATUS after a mesh reset during MBIST");
+        if (ready_read - rise > 180.0) begin
+          m.fail($sformatf("bench: STATUS read %0.1f ns after a mesh reset, maybe after the filter clear",
+                           ready_read - rise));
+        end
+        reg_expect(REG_BIST_CTRL, 32'hffff_ffff, 32'h0, "BIST_CTRL after a mesh reset during MBIST");
+        reg_expect(REG_BIST_FAIL_LO, 32'hffff_ffff, 32'h0, "BIST_FAIL_LO after a mesh reset during MBIST");
+        reg_expect(REG_BIST_FAIL_HI, 32'hffff_ffff, 32'h0, "BIST_FAIL_HI after a mesh reset during MBIST");
+        reg_expect(REG_BIST_CYCLES, 32'hffff_ffff, 32'h0, "BIST_CYCLES after a mesh reset during MBIST");
+      end
+      begin
+        wait (started == 2);
+        repeat (2) @(posedge fab_clk);
+        #(0.5);
+        assert_mesh_reset();
+        fall = $realtime;
+        #(64.0 + $urandom_range(20));
+        fork
+          release_mesh_reset(0);
+          begin
+            @(posedge mesh_rst_n);
+            rise = $realtime;
+          end
+        join
+        expect_credits_after_clear();
+      end
+    join
+    mbist_kept_fail = '0;
+
+    errors = 0;
+    foreach (polls[i]) begin
+      if (polls[i].outcome == AHB_ERROR) begin
+        errors++;
+      end
+      if (polls[i].outcome != AHB_OKAY && polls[i].outcome != AHB_ERROR) begin
+        m.fail($sformatf("BIST_STATUS poll at %0.3f ns around a mesh reset ended with outcome %0d", polls[i].start,
+                         polls[i].outcome));
+      end else if (polls[i].finish <= fall && polls[i].value !== {28'h0, fail_bits != 0, 3'b010}) begin
+        m.fail($sformatf("BIST_STATUS poll at %0.3f ns before a mesh reset reads %h", polls[i].start,
+                         polls[i].value));
+      end else if (polls[i].finish > fall + 20.0 && polls[i].start < rise - 10.0 && polls[i].outcome != AHB_ERROR) begin
+        m.fail($sformatf("BIST_STATUS poll from %0.3f to %0.3f ns, mesh reset from %0.3f to %0.3f ns, ended with OKAY",
+                         polls[i].start, polls[i].finish, fall, rise));
+      end else if (polls[i].start >= rise + 16.0 && polls[i].outcome != AHB_OKAY) begin
+        m.fail($sformatf("BIST_STATUS poll at %0.3f ns, %0.3f ns after a mesh reset, ended with ERROR",
+                         polls[i].start, polls[i].start - rise));
+      end else if (polls[i].start >= fall && polls[i].outcome == AHB_OKAY && polls[i].value !== 32'h0) begin
+        m.fail($sformatf("BIST_STATUS poll at %0.3f ns after a mesh reset during MBIST reads %h", polls[i].start,
+                         polls[i].value));
+      end
+    end
+    if (errors == 0) begin
+      m.fail("no BIST_STATUS poll ended with ERROR during a mesh reset");
+    end
+    m.info($sformatf("%0d BIST_STATUS polls across a mesh reset during MBIST, %0d with ERROR", polls.size(), errors));
+
+    // The clear ends with the filter ready, and the run must be started again
+    do begin
+      reg_read(REG_STATUS, value);
+      if (value != 32'h2 && value != 32'h3) begin
+        m.fail($sformatf("STATUS reads %h in the filter clear after a mesh reset", value));
+      end
+      if ($realtime - rise > 3000.0) begin
+        m.fail("filter not ready 3000 ns after a mesh reset during MBIST");
+        break;
+      end
+    end while (value != 32'h3);
+  endtask
+
   // One MBIST run by the six steps that the interface document gives for software (Memory BIST,
   // Starting a run), checked against the expected fail bits. A refused start goes back to step 2, and
   // a refusal beyond refusals_expected is an error, since only the bench sends requests. With
-  // from_start the run begins at step 3, as step 6 of the run before allows.
+  // from_start the run begins at step 3, as step 6 of the run before allows. The options from
+  // close_poll on add checks of the filter clear and of resets during the run.
   task automatic run_mbist(input logic [31:0] fail_lo, input logic [7:0] fail_hi, input bit from_start = 1'b0,
                            input bit enable_after = 1'b1, input int refusals_expected = 0,
-                           input bit print_cycles = 1'b0, input bit late_start = 1'b0);
+                           input bit print_cycles = 1'b0, input bit late_start = 1'b0,
+                           input bit close_poll = 1'b0, input bit in_clear = 1'b0, input bit watch_clear = 1'b0,
+                           input int fab_reset_at = 0, input int mesh_reset_at = 0);
     logic [31:0] status;
     logic [31:0] value;
     logic [39:0] fail_read;
@@ -939,6 +1099,12 @@ module ha_tb;
     longint first_cycle;
     longint last_cycle;
     bit late_done;
+    longint poll_start;
+    longint done_poll_end;
+    longint ready_before;
+    longint ready_after;
+    bit fab_reset_done;
+    bit run_status_read;
     fail_expected = (fail_lo != 0) || (fail_hi != 0);
     refusals = 0;
     accepted = 1'b0;
@@ -968,7 +1134,14 @@ module ha_tb;
         mbist_idle_reads++;
       end
 
-      // Step 3, start
+      // Step 3, start, with in_clear during the filter clear of the run before
+      if (in_clear) begin
+        if (m.cycle - mbist_busy_poll_cycle > 200) begin
+          m.fail($sformatf("bench: MBIST start prepared %0d cycles after the last busy poll, too late for the filter clear",
+                           m.cycle - mbist_busy_poll_cycle));
+        end
+        reg_expect(REG_STATUS, 32'hffff_ffff, 32'h2, "STATUS in the filter clear before a start");
+      end
       mbist_polling = 1'b1;
       late_done = !late_start;
       if (late_start) begin
@@ -977,13 +1150,23 @@ module ha_tb;
       end else begin
         reg_write(REG_BIST_CTRL, 32'h1);
       end
+      if (in_clear) begin
+        m.info($sformatf("MBIST start written %0d cycles after the last busy poll of the run before",
+                         m.cycle - mbist_busy_poll_cycle));
+        if (m.cycle - mbist_busy_poll_cycle > 240) begin
+          m.fail("bench: MBIST start written too late, maybe after the filter clear");
+        end
+      end
       mbist_starts_written++;
       start = m.cycle;
       busy_seen = 1'b0;
+      fab_reset_done = 1'b0;
+      run_status_read = !in_clear;
 
       // Step 4, poll until done or refused
       do begin
-        mesh_cycles(250);
+        // With close_poll the polls near the end follow back to back, so that done is seen at once
+        mesh_cycles((close_poll && m.cycle - start > 4900) ? 0 : 250);
 
         // Not part of the procedure: with late_start a second start is written so that it reaches
         // the mesh domain in the last busy cycle, which BIST_CYCLES puts 5,123 cycles after the
@@ -1013,12 +1196,30 @@ module ha_tb;
           end
         end
 
+        // Not part of the procedure: resets in the middle of the run
+        if (mesh_reset_at > 0 && m.cycle - start >= mesh_reset_at) begin
+          poll_across_mesh_reset({fail_hi, fail_lo});
+          end_mbist_run();
+          return;
+        end
+        if (fab_reset_at > 0 && !fab_reset_done && m.cycle - start >= fab_reset_at) begin
+          fab_reset_done = 1'b1;
+          poll_across_fab_reset(fail_expected);
+        end
+
+        poll_start = m.cycle;
         reg_read(REG_BIST_STATUS, status);
+        done_poll_end = m.cycle;
         if (status[31:4] != 0) begin
           m.fail($sformatf("BIST_STATUS reads %h, with bits above 3 set", status));
         end
         if (status[1]) begin
           busy_seen = 1'b1;
+          mbist_busy_poll_cycle = poll_start;
+          if (!run_status_read) begin
+            run_status_read = 1'b1;
+            reg_expect(REG_STATUS, 32'hffff_ffff, 32'h6, "STATUS during a run started in the filter clear");
+          end
           if (status[0]) begin
             m.fail("BIST_STATUS shows done while busy");
           end
@@ -1088,6 +1289,41 @@ module ha_tb;
     end
     if (value !== 32'd5123) begin
       m.fail($sformatf("BIST_CYCLES is %0d, expected 5123", value));
+    end
+
+    // Not part of the procedure: STATUS reads 0x2 in the filter clear after the run, which ends 256
+    // cycles or a little more after done, and then 0x3
+    if (watch_clear) begin
+      if (m.cycle - mbist_busy_poll_cycle > 200) begin
+        m.fail($sformatf("bench: STATUS read %0d cycles after the last busy poll, maybe after the filter clear",
+                         m.cycle - mbist_busy_poll_cycle));
+      end
+      ready_before = m.cycle;
+      reg_expect(REG_STATUS, 32'hffff_ffff, 32'h2, "STATUS just after a run");
+      do begin
+        poll_start = m.cycle;
+        reg_read(REG_STATUS, status);
+        if (status == 32'h2) begin
+          ready_before = poll_start;
+        end
+        if (status != 32'h2 && status != 32'h3) begin
+          m.fail($sformatf("STATUS reads %h in the filter clear after a run", status));
+        end
+        if (m.cycle - done_poll_end > 2000) begin
+          m.fail("filter not ready 2000 cycles after an MBIST run");
+          break;
+        end
+      end while (status != 32'h3);
+      ready_after = m.cycle;
+      m.info($sformatf("filter ready %0d to %0d cycles after MBIST done", ready_before - done_poll_end,
+                       ready_after - mbist_busy_poll_cycle));
+      if (ready_after - mbist_busy_poll_cycle < 256) begin
+        m.fail($sformatf("filter ready within %0d cycles of MBIST done, before a clear of 256 sets",
+                         ready_after - mbist_busy_poll_cycle));
+      end
+      if (ready_before - done_poll_end > 300) begin
+        m.fail($sformatf("filter not ready %0d cycles after MBIST done", ready_before - done_poll_end));
+      end
     end
 
     // Step 6, ENABLE set unless another run follows
@@ -1188,7 +1424,7 @@ module ha_tb;
     ended = mbist_runs_ended;
     key = -1;
     fork
-      run_mbist(32'h1 << 6, 8'h0, .enable_after(1'b0), .refusals_expected(1));
+      run_mbist(32'h1 << 6, 8'h0, .enable_after(1'b0), .refusals_expected(1), .close_poll(1'b1));
       begin
         wait (mbist_idle_reads != idle_reads || mbist_runs_ended != ended);
         if (mbist_runs_ended == ended) begin
@@ -1203,17 +1439,39 @@ module ha_tb;
     // The runs clear the filter, so core 30 drops the line too
     m.lines.delete(early_line);
 
-    // Stuck bit in line-buffer macro 3, in a run that follows at once
+    // Stuck bit in line-buffer macro 3, in a run started in the filter clear of the run before, as
+    // step 6 allows. A fabric reset halfway through leaves it running, and the clear is repeated after it.
     plant_stuck(0, "u_line_buffer.g_slice[3].u_rf", 9, 128'h1 << 5, 128'h1 << 5);
-    run_mbist(32'h0, 8'h08, .from_start(1'b1), .enable_after(1'b0));
+    run_mbist(32'h0, 8'h08, .from_start(1'b1), .close_poll(1'b1), .in_clear(1'b1), .watch_clear(1'b1),
+              .fab_reset_at(2500));
     clear_all();
 
-    // A request sent while MBIST runs waits until the filter is clear again
+    // Traffic after ENABLE is set again
+    wait_credits();
+    m.memory_latency = 20;
+    own_line(5, m.line_at(0, 12, 3), 1'b1);
+    m.snooped_cores.delete(m.line_at(0, 12, 3));
+    share_line(6, m.line_at(0, 12, 3));
+    expect_snooped(m.line_at(0, 12, 3), 64'h1 << 5, "RdShared of an owned line after a run started in a filter clear");
+    wait_idle();
+    expect_clean_logs("after an MBIST run started in a filter clear");
+    m.memory_latency = 128;
+
+    // A mesh reset in the middle of a run, which has set the fail bit of a stuck bit in bank 1 tag
+    // macro 2 by then. The mesh reset also resets the cores, so their lines are dropped.
+    plant_stuck(0, "u_bank1.g_quad[2].u_tag", 3, 128'h1 << 70, 128'h1 << 70);
+    run_mbist(32'h1 << 10, 8'h0, .enable_after(1'b0), .mesh_reset_at(1200));
+    clear_all();
+    reg_write(REG_CTRL, 32'h1);
+    wait_credits();
+
+    // A run by the whole procedure after the reset. A request sent while it runs waits until the
+    // filter is clear again.
     starts = mbist_starts_written;
     ended = mbist_runs_ended;
     key = -1;
     fork
-      run_mbist(32'h0, 8'h0, .from_start(1'b1));
+      run_mbist(32'h0, 8'h0);
       begin
         wait (mbist_starts_written != starts || mbist_runs_ended != ended);
         mesh_cycles(100);
