@@ -232,6 +232,7 @@ module ha_tb;
 
   // Mesh stop, cores and memory, once a cycle
   realtime mesh_edge_time = 0.0;
+  longint request_credit_cycle = -1;
 
   always @(posedge mesh_clk) begin
     int index;
@@ -285,6 +286,7 @@ module ha_tb;
       // Credits from the slice
       if (ms_req_credit === 1'b1) begin
         m.slice_credit(0, m.req_credits, "request");
+        request_credit_cycle = m.cycle;
       end
       if (ms_rsp_in_credit === 1'b1) begin
         m.slice_credit(1, m.rsp_credits, "response-in");
@@ -918,27 +920,41 @@ module ha_tb;
   endfunction
 
   // A fabric reset during a BIST_STATUS poll. The poll is aborted, the run goes on, and the
-  // fabric-side registers read their reset values until software writes them again.
-  task automatic poll_across_fab_reset(input bit fail_expected);
+  // fabric-side registers read their reset values until software writes them again. With
+  // release_cycle the reset is held until that mesh cycle, past the end of the run, which must then
+  // read done with its results.
+  task automatic poll_across_fab_reset(input bit fail_expected, input longint release_cycle = 0);
     logic [31:0] value;
     int outcome;
+    string when;
+    when = (release_cycle > 0) ? "across the end of MBIST" : "during MBIST";
     fork
       ahb_transfer(1'b0, REG_BIST_STATUS, '0, value, outcome);
       begin
         repeat (2) @(posedge fab_clk);
         #(0.5);
-        fab_reset_pulse(64.0 + $urandom_range(20));
+        if (release_cycle > 0) begin
+          fab_rst_n = 1'b0;
+          while (m.cycle < release_cycle) begin
+            @(posedge fab_clk);
+          end
+          #(0.3);
+          fab_rst_n = 1'b1;
+          @(posedge fab_clk);
+        end else begin
+          fab_reset_pulse(64.0 + $urandom_range(20));
+        end
       end
     join
     if (outcome != AHB_ABORTED) begin
       m.fail($sformatf("BIST_STATUS poll cut by a fabric reset ended with outcome %0d, expected aborted", outcome));
     end
-    reg_expect(REG_CTRL, 32'hffff_ffff, 32'h0, "CTRL after a fabric reset during MBIST");
-    reg_expect(REG_SLICE_ID, 32'hffff_ffff, 32'h0, "SLICE_ID after a fabric reset during MBIST");
-    reg_expect(REG_MEM_NODE, 32'hffff_ffff, 32'd64, "MEM_NODE after a fabric reset during MBIST");
-    reg_expect(REG_SCRUB, 32'hffff_ffff, 32'h0, "SCRUB after a fabric reset during MBIST");
-    reg_expect(REG_BIST_STATUS, 32'hffff_ffff, {28'h0, fail_expected, 3'b010},
-               "BIST_STATUS after a fabric reset during MBIST");
+    reg_expect(REG_CTRL, 32'hffff_ffff, 32'h0, {"CTRL after a fabric reset ", when});
+    reg_expect(REG_SLICE_ID, 32'hffff_ffff, 32'h0, {"SLICE_ID after a fabric reset ", when});
+    reg_expect(REG_MEM_NODE, 32'hffff_ffff, 32'd64, {"MEM_NODE after a fabric reset ", when});
+    reg_expect(REG_SCRUB, 32'hffff_ffff, 32'h0, {"SCRUB after a fabric reset ", when});
+    reg_expect(REG_BIST_STATUS, 32'hffff_ffff, {28'h0, fail_expected, (release_cycle > 0) ? 3'b001 : 3'b010},
+               {"BIST_STATUS after a fabric reset ", when});
 
     // The mesh copy is kept, but a later mesh reset would copy the fabric side
     reg_write(REG_SLICE_ID, 32'(m.slice_id));
@@ -949,7 +965,9 @@ module ha_tb;
   // each edge of the pin up to three fab cycles late and an ERROR response takes two, so a poll
   // must end with ERROR if it ends over 20 ns after the pin falls and begins before the pin rises
   // (10 ns allows for the address phase after the call), and with OKAY and 0 once it begins over
-  // 16 ns after the pin rises.
+  // 16 ns after the pin rises. With with_fab the fabric reset falls with the mesh reset, which the
+  // interface document treats as a mesh reset. It aborts the poll in progress, and it is released
+  // 30 to 40 ns ahead of the mesh reset, so that the polls in between end with ERROR.
   typedef struct {
     realtime start;
     realtime finish;
@@ -957,22 +975,26 @@ module ha_tb;
     logic [31:0] value;
   } poll_t;
 
-  task automatic poll_across_mesh_reset(input logic [39:0] fail_bits);
+  task automatic poll_across_mesh_reset(input logic [39:0] fail_bits, input bit with_fab = 1'b0);
     logic [31:0] value;
     int outcome;
     poll_t polls[$];
     poll_t poll;
     realtime fall;
     realtime rise;
+    realtime fab_rise;
     int errors;
+    int aborted;
     int started;
     bit reopened;
     realtime ready_read;
+    string what;
+    what = with_fab ? "both resets" : "a mesh reset";
 
     // Results so far, which the reset must clear
-    reg_expect(REG_BIST_FAIL_LO, 32'hffff_ffff, fail_bits[31:0], "BIST_FAIL_LO before a mesh reset during MBIST");
+    reg_expect(REG_BIST_FAIL_LO, 32'hffff_ffff, fail_bits[31:0], {"BIST_FAIL_LO before ", what, " during MBIST"});
     reg_expect(REG_BIST_FAIL_HI, 32'hffff_ffff, {24'h0, fail_bits[39:32]},
-               "BIST_FAIL_HI before a mesh reset during MBIST");
+               {"BIST_FAIL_HI before ", what, " during MBIST"});
     reg_read(REG_BIST_CYCLES, value);
     if (value == 0 || value >= 5123) begin
       m.fail($sformatf("BIST_CYCLES is %0d in the middle of a run", value));
@@ -980,6 +1002,7 @@ module ha_tb;
 
     fall = -1.0;
     rise = -1.0;
+    fab_rise = -1.0;
     reopened = 1'b0;
     started = 0;
     fork
@@ -994,22 +1017,28 @@ module ha_tb;
           polls[polls.size() - 1].value = value;
           reopened = rise >= 0.0 && outcome == AHB_OKAY && polls[polls.size() - 1].start >= rise;
           if (!reopened && fall >= 0.0 && $realtime - fall > 2000.0) begin
-            m.fail("no BIST_STATUS poll ended with OKAY in 2000 ns from a mesh reset during MBIST");
+            m.fail({"no BIST_STATUS poll ended with OKAY in 2000 ns from ", what, " during MBIST"});
             break;
           end
         end
 
         // Filter clear after the reset, and every BIST register at 0
         ready_read = $realtime;
-        reg_expect(REG_STATUS, 32'hffff_ffff, 32'h2, "STATUS after a mesh reset during MBIST");
+        reg_expect(REG_STATUS, 32'hffff_ffff, 32'h2, {"STATUS after ", what, " during MBIST"});
         if (ready_read - rise > 180.0) begin
-          m.fail($sformatf("bench: STATUS read %0.1f ns after a mesh reset, maybe after the filter clear",
-                           ready_read - rise));
+          m.fail($sformatf("bench: STATUS read %0.1f ns after %s, maybe after the filter clear",
+                           ready_read - rise, what));
         end
-        reg_expect(REG_BIST_CTRL, 32'hffff_ffff, 32'h0, "BIST_CTRL after a mesh reset during MBIST");
-        reg_expect(REG_BIST_FAIL_LO, 32'hffff_ffff, 32'h0, "BIST_FAIL_LO after a mesh reset during MBIST");
-        reg_expect(REG_BIST_FAIL_HI, 32'hffff_ffff, 32'h0, "BIST_FAIL_HI after a mesh reset during MBIST");
-        reg_expect(REG_BIST_CYCLES, 32'hffff_ffff, 32'h0, "BIST_CYCLES after a mesh reset during MBIST");
+        reg_expect(REG_BIST_CTRL, 32'hffff_ffff, 32'h0, {"BIST_CTRL after ", what, " during MBIST"});
+        reg_expect(REG_BIST_FAIL_LO, 32'hffff_ffff, 32'h0, {"BIST_FAIL_LO after ", what, " during MBIST"});
+        reg_expect(REG_BIST_FAIL_HI, 32'hffff_ffff, 32'h0, {"BIST_FAIL_HI after ", what, " during MBIST"});
+        reg_expect(REG_BIST_CYCLES, 32'hffff_ffff, 32'h0, {"BIST_CYCLES after ", what, " during MBIST"});
+        if (with_fab) begin
+          reg_expect(REG_CTRL, 32'hffff_ffff, 32'h0, "CTRL after both resets during MBIST");
+          reg_expect(REG_SLICE_ID, 32'hffff_ffff, 32'h0, "SLICE_ID after both resets during MBIST");
+          reg_expect(REG_MEM_NODE, 32'hffff_ffff, 32'd64, "MEM_NODE after both resets during MBIST");
+          reg_expect(REG_SCRUB, 32'hffff_ffff, 32'h0, "SCRUB after both resets during MBIST");
+        end
       end
       begin
         wait (started == 2);
@@ -1017,7 +1046,17 @@ module ha_tb;
         #(0.5);
         assert_mesh_reset();
         fall = $realtime;
-        #(64.0 + $urandom_range(20));
+        if (with_fab) begin
+          fab_rst_n = 1'b0;
+          #(64.0);
+          @(posedge fab_clk);
+          #(0.3);
+          fab_rst_n = 1'b1;
+          fab_rise = $realtime;
+          #(30.0 + $urandom_range(10));
+        end else begin
+          #(64.0 + $urandom_range(20));
+        end
         fork
           release_mesh_reset(0);
           begin
@@ -1031,43 +1070,125 @@ module ha_tb;
     mbist_kept_fail = '0;
 
     errors = 0;
+    aborted = 0;
     foreach (polls[i]) begin
       if (polls[i].outcome == AHB_ERROR) begin
         errors++;
       end
-      if (polls[i].outcome != AHB_OKAY && polls[i].outcome != AHB_ERROR) begin
-        m.fail($sformatf("BIST_STATUS poll at %0.3f ns around a mesh reset ended with outcome %0d", polls[i].start,
+      if (polls[i].outcome == AHB_ABORTED) begin
+        aborted++;
+      end
+      if (with_fab && polls[i].outcome == AHB_ABORTED) begin
+        if (polls[i].finish < fall || polls[i].start > fab_rise) begin
+          m.fail($sformatf("BIST_STATUS poll from %0.3f to %0.3f ns, fabric reset from %0.3f to %0.3f ns, was aborted",
+                           polls[i].start, polls[i].finish, fall, fab_rise));
+        end
+      end else if (polls[i].outcome != AHB_OKAY && polls[i].outcome != AHB_ERROR) begin
+        m.fail($sformatf("BIST_STATUS poll at %0.3f ns around %s ended with outcome %0d", polls[i].start, what,
                          polls[i].outcome));
       end else if (polls[i].finish <= fall && polls[i].value !== {28'h0, fail_bits != 0, 3'b010}) begin
-        m.fail($sformatf("BIST_STATUS poll at %0.3f ns before a mesh reset reads %h", polls[i].start,
+        m.fail($sformatf("BIST_STATUS poll at %0.3f ns before %s reads %h", polls[i].start, what,
                          polls[i].value));
       end else if (polls[i].finish > fall + 20.0 && polls[i].start < rise - 10.0 && polls[i].outcome != AHB_ERROR) begin
         m.fail($sformatf("BIST_STATUS poll from %0.3f to %0.3f ns, mesh reset from %0.3f to %0.3f ns, ended with OKAY",
                          polls[i].start, polls[i].finish, fall, rise));
       end else if (polls[i].start >= rise + 16.0 && polls[i].outcome != AHB_OKAY) begin
-        m.fail($sformatf("BIST_STATUS poll at %0.3f ns, %0.3f ns after a mesh reset, ended with ERROR",
-                         polls[i].start, polls[i].start - rise));
+        m.fail($sformatf("BIST_STATUS poll at %0.3f ns, %0.3f ns after %s, ended with ERROR",
+                         polls[i].start, polls[i].start - rise, what));
       end else if (polls[i].start >= fall && polls[i].outcome == AHB_OKAY && polls[i].value !== 32'h0) begin
-        m.fail($sformatf("BIST_STATUS poll at %0.3f ns after a mesh reset during MBIST reads %h", polls[i].start,
+        m.fail($sformatf("BIST_STATUS poll at %0.3f ns after %s during MBIST reads %h", polls[i].start, what,
                          polls[i].value));
       end
     end
     if (errors == 0) begin
-      m.fail("no BIST_STATUS poll ended with ERROR during a mesh reset");
+      m.fail({"no BIST_STATUS poll ended with ERROR during ", what});
     end
-    m.info($sformatf("%0d BIST_STATUS polls across a mesh reset during MBIST, %0d with ERROR", polls.size(), errors));
+    if (with_fab && aborted == 0) begin
+      m.fail("no BIST_STATUS poll was aborted by the fabric reset");
+    end
+    m.info($sformatf("%0d BIST_STATUS polls across %s during MBIST, %0d with ERROR, %0d aborted", polls.size(), what,
+                     errors, aborted));
 
     // The clear ends with the filter ready, and the run must be started again
     do begin
       reg_read(REG_STATUS, value);
       if (value != 32'h2 && value != 32'h3) begin
-        m.fail($sformatf("STATUS reads %h in the filter clear after a mesh reset", value));
+        m.fail($sformatf("STATUS reads %h in the filter clear after %s", value, what));
       end
       if ($realtime - rise > 3000.0) begin
-        m.fail("filter not ready 3000 ns after a mesh reset during MBIST");
+        m.fail({"filter not ready 3000 ns after ", what, " during MBIST"});
         break;
       end
     end while (value != 32'h3);
+  endtask
+
+  // A mesh reset in each mesh cycle in which a run can begin. The start is written from a fab edge
+  // and takes effect in the mesh domain after the address phase ends, at the fifth mesh edge at the
+  // earliest. By Memory BIST done rises 5,124 cycles after the start takes effect and a little over
+  // 5,100 cycles after the write ends, at the 26th or 27th mesh edge. Taking "a little over" as up
+  // to 5,115, the run's first cycle comes by edge 19. Whatever the cycle, the run is stopped or never
+  // begins, and every BIST register reads 0 from the reset on. A stuck bit makes any run that
+  // survives show a fail.
+  task automatic sweep_start_reset();
+    logic [31:0] unused;
+    int outcome;
+    realtime phase;
+    realtime rise;
+    int errors;
+    errors = 0;
+    plant_stuck(0, "u_bank3.g_quad[0].u_tag", 0, 128'h1, 128'h1);
+    for (int k = 5; k <= 20; k++) begin
+      do begin
+        @(posedge fab_clk);
+        phase = $realtime - mesh_edge_time;
+      end while (phase < 0.1 || phase > mesh_period_ns - 0.2);
+      fork
+        begin
+          #(0.3);
+          ahb_transfer(1'b1, REG_BIST_CTRL, 32'h1, unused, outcome, 1'b1);
+        end
+        begin
+          mesh_cycles(k);
+          assert_mesh_reset();
+          #(64.0);
+          fork
+            release_mesh_reset(0);
+            begin
+              @(posedge mesh_rst_n);
+              rise = $realtime;
+            end
+          join
+        end
+      join
+      if (outcome != AHB_OKAY && outcome != AHB_ERROR) begin
+        m.fail($sformatf("MBIST start write with a mesh reset in its mesh cycle %0d ended with outcome %0d", k,
+                         outcome));
+      end
+      if (outcome == AHB_ERROR) begin
+        errors++;
+      end
+
+      // Registers in the filter clear after the reset, and BIST_STATUS again once it is over
+      fork
+        expect_credits_after_clear();
+        begin
+          while ($realtime < rise + 16.0) begin
+            @(posedge fab_clk);
+          end
+          reg_expect(REG_STATUS, 32'hffff_ffff, 32'h2, $sformatf("STATUS after a mesh reset in start cycle %0d", k));
+          reg_expect(REG_BIST_STATUS, 32'hffff_ffff, 32'h0,
+                     $sformatf("BIST_STATUS after a mesh reset in start cycle %0d", k));
+          reg_expect(REG_BIST_FAIL_LO, 32'hffff_ffff, 32'h0,
+                     $sformatf("BIST_FAIL_LO after a mesh reset in start cycle %0d", k));
+          reg_expect(REG_BIST_CYCLES, 32'hffff_ffff, 32'h0,
+                     $sformatf("BIST_CYCLES after a mesh reset in start cycle %0d", k));
+        end
+      join
+      reg_expect(REG_BIST_STATUS, 32'hffff_ffff, 32'h0,
+                 $sformatf("BIST_STATUS after the filter clear that follows a mesh reset in start cycle %0d", k));
+    end
+    m.info($sformatf("mesh reset in start cycles 5 to 20, %0d start writes ended with ERROR", errors));
+    clear_all();
   endtask
 
   // One MBIST run by the six steps that the interface document gives for software (Memory BIST,
@@ -1079,7 +1200,9 @@ module ha_tb;
                            input bit enable_after = 1'b1, input int refusals_expected = 0,
                            input bit print_cycles = 1'b0, input bit late_start = 1'b0,
                            input bit close_poll = 1'b0, input bit in_clear = 1'b0, input bit watch_clear = 1'b0,
-                           input int fab_reset_at = 0, input int mesh_reset_at = 0);
+                           input bit enable_in_clear = 1'b0, input int fab_reset_at = 0,
+                           input bit fab_reset_end = 1'b0, input int mesh_reset_at = 0,
+                           input bit both_resets = 1'b0);
     logic [31:0] status;
     logic [31:0] value;
     logic [39:0] fail_read;
@@ -1105,7 +1228,12 @@ module ha_tb;
     longint ready_after;
     bit fab_reset_done;
     bit run_status_read;
+    int credits_kept;
+    int credits_seen;
+    longint enable_cycle;
     fail_expected = (fail_lo != 0) || (fail_hi != 0);
+    credits_seen = m.slice_credits_seen[0];
+    enable_cycle = -1;
     refusals = 0;
     accepted = 1'b0;
     status = '0;
@@ -1198,13 +1326,26 @@ module ha_tb;
 
         // Not part of the procedure: resets in the middle of the run
         if (mesh_reset_at > 0 && m.cycle - start >= mesh_reset_at) begin
-          poll_across_mesh_reset({fail_hi, fail_lo});
+          poll_across_mesh_reset({fail_hi, fail_lo}, both_resets);
           end_mbist_run();
           return;
         end
         if (fab_reset_at > 0 && !fab_reset_done && m.cycle - start >= fab_reset_at) begin
           fab_reset_done = 1'b1;
           poll_across_fab_reset(fail_expected);
+        end
+
+        // Not part of the procedure: a fabric reset held across the end of the run. Done rises 5,124
+        // cycles after the start takes effect, which is before the write ends on the bus, and by
+        // Memory BIST a little over 5,100 cycles after the write ends. A reset held from cycle 5,100
+        // to 5,140 after the write therefore spans the cycle in which busy falls.
+        if (fab_reset_end && !fab_reset_done && m.cycle - start >= 5040 && busy_seen) begin
+          fab_reset_done = 1'b1;
+          if (!status[1] || m.cycle - start > 5090) begin
+            m.fail($sformatf("bench: fabric reset for the end of MBIST starts %0d cycles after the start, BIST_STATUS %h",
+                             m.cycle - start, status));
+          end
+          poll_across_fab_reset(fail_expected, start + 5140);
         end
 
         poll_start = m.cycle;
@@ -1269,26 +1410,31 @@ module ha_tb;
       m.fail($sformatf("BIST_STATUS any-fail is %0d", status[3]));
     end
 
-    // Step 5, fail bits and cycle count
-    reg_read(REG_BIST_FAIL_LO, value);
-    fail_read[31:0] = value;
-    if (value !== fail_lo) begin
-      m.fail($sformatf("BIST_FAIL_LO is %h, expected %h", value, fail_lo));
-    end
-    reg_read(REG_BIST_FAIL_HI, value);
-    fail_read[39:32] = value[7:0];
-    if (value !== {24'h0, fail_hi}) begin
-      m.fail($sformatf("BIST_FAIL_HI is %h, expected %h", value, {24'h0, fail_hi}));
-    end
-    mbist_kept_fail = fail_read;
-    reg_read(REG_BIST_CYCLES, value);
-    m.info($sformatf("MBIST took %0d cycles by BIST_CYCLES, done seen %0d cycles after the start write", value,
-                   m.cycle - start));
-    if (print_cycles) begin
-      $display("FIGURE mbist_cycles %0d", value);
-    end
-    if (value !== 32'd5123) begin
-      m.fail($sformatf("BIST_CYCLES is %0d, expected 5123", value));
+    // Not part of the procedure: ENABLE set in the filter clear after the run takes effect at once, so
+    // a start is refused, but the request credits that fell due while ENABLE was 0 wait for the end
+    // of the clear, which watch_clear follows
+    if (enable_in_clear) begin
+      if (m.cycle - mbist_busy_poll_cycle > 100) begin
+        m.fail($sformatf("bench: ENABLE written %0d cycles after the last busy poll, maybe after the filter clear",
+                         m.cycle - mbist_busy_poll_cycle));
+      end
+      credits_kept = 4 - m.req_credits;
+      if (credits_kept == 0) begin
+        m.fail("no request credit kept for the request served while ENABLE was 0");
+      end
+      if (m.slice_credits_seen[0] != credits_seen) begin
+        m.fail($sformatf("%0d request credits returned during MBIST while ENABLE was 0",
+                         m.slice_credits_seen[0] - credits_seen));
+        credits_seen = m.slice_credits_seen[0];
+      end
+      m.info($sformatf("ENABLE set %0d cycles after the last busy poll, %0d request credits kept",
+                       m.cycle - mbist_busy_poll_cycle, credits_kept));
+      enable_cycle = m.cycle;
+      reg_write(REG_CTRL, 32'h1);
+      reg_expect(REG_STATUS, 32'hffff_ffff, 32'h2, "STATUS after ENABLE was set in the filter clear after MBIST");
+      reg_write(REG_BIST_CTRL, 32'h1);
+      reg_expect(REG_BIST_STATUS, 32'hffff_ffff, {28'h0, fail_expected, 3'b100},
+                 "MBIST start after ENABLE was set in the filter clear");
     end
 
     // Not part of the procedure: STATUS reads 0x2 in the filter clear after the run, which ends 256
@@ -1305,6 +1451,11 @@ module ha_tb;
         reg_read(REG_STATUS, status);
         if (status == 32'h2) begin
           ready_before = poll_start;
+        end
+        if (enable_in_clear && !status[0] && request_credit_cycle >= enable_cycle
+            && request_credit_cycle < poll_start) begin
+          m.fail($sformatf("request credit in cycle %0d, before a STATUS read from cycle %0d that shows the filter clear",
+                           request_credit_cycle, poll_start));
         end
         if (status != 32'h2 && status != 32'h3) begin
           m.fail($sformatf("STATUS reads %h in the filter clear after a run", status));
@@ -1324,6 +1475,39 @@ module ha_tb;
       if (ready_before - done_poll_end > 300) begin
         m.fail($sformatf("filter not ready %0d cycles after MBIST done", ready_before - done_poll_end));
       end
+
+      // The kept credits follow once the clear is over
+      if (enable_in_clear) begin
+        while (m.slice_credits_seen[0] - credits_seen < credits_kept && m.cycle - ready_after < 200) begin
+          @(posedge mesh_clk);
+        end
+        if (m.slice_credits_seen[0] - credits_seen != credits_kept) begin
+          m.fail($sformatf("%0d of %0d kept request credits returned 200 cycles after the filter clear with ENABLE 1",
+                           m.slice_credits_seen[0] - credits_seen, credits_kept));
+        end
+      end
+    end
+
+    // Step 5, fail bits and cycle count
+    reg_read(REG_BIST_FAIL_LO, value);
+    fail_read[31:0] = value;
+    if (value !== fail_lo) begin
+      m.fail($sformatf("BIST_FAIL_LO is %h, expected %h", value, fail_lo));
+    end
+    reg_read(REG_BIST_FAIL_HI, value);
+    fail_read[39:32] = value[7:0];
+    if (value !== {24'h0, fail_hi}) begin
+      m.fail($sformatf("BIST_FAIL_HI is %h, expected %h", value, {24'h0, fail_hi}));
+    end
+    mbist_kept_fail = fail_read;
+    reg_read(REG_BIST_CYCLES, value);
+    m.info($sformatf("MBIST took %0d cycles by BIST_CYCLES, done seen %0d cycles after the start write", value,
+                   done_poll_end - start));
+    if (print_cycles) begin
+      $display("FIGURE mbist_cycles %0d", value);
+    end
+    if (value !== 32'd5123) begin
+      m.fail($sformatf("BIST_CYCLES is %0d, expected 5123", value));
     end
 
     // Step 6, ENABLE set unless another run follows
@@ -1441,9 +1625,11 @@ module ha_tb;
 
     // Stuck bit in line-buffer macro 3, in a run started in the filter clear of the run before, as
     // step 6 allows. A fabric reset halfway through leaves it running, and the clear is repeated after it.
+    // ENABLE is set in that clear, and the credit of the request served while ENABLE was 0 follows
+    // the clear.
     plant_stuck(0, "u_line_buffer.g_slice[3].u_rf", 9, 128'h1 << 5, 128'h1 << 5);
     run_mbist(32'h0, 8'h08, .from_start(1'b1), .close_poll(1'b1), .in_clear(1'b1), .watch_clear(1'b1),
-              .fab_reset_at(2500));
+              .enable_in_clear(1'b1), .fab_reset_at(2500));
     clear_all();
 
     // Traffic after ENABLE is set again
@@ -1462,16 +1648,26 @@ module ha_tb;
     plant_stuck(0, "u_bank1.g_quad[2].u_tag", 3, 128'h1 << 70, 128'h1 << 70);
     run_mbist(32'h1 << 10, 8'h0, .enable_after(1'b0), .mesh_reset_at(1200));
     clear_all();
+
+    // Both resets together, once a stuck bit in line-buffer macro 6 has set its fail bit
+    plant_stuck(0, "u_line_buffer.g_slice[6].u_rf", 3, 128'h1 << 20, 128'h1 << 20);
+    run_mbist(32'h0, 8'h40, .enable_after(1'b0), .mesh_reset_at(400), .both_resets(1'b1));
+    clear_all();
+    reg_write(REG_SLICE_ID, 32'(m.slice_id));
+    reg_write(REG_MEM_NODE, 32'(m.mem_node));
+
+    // A mesh reset in the first cycle of a run, and in the cycles around it
+    sweep_start_reset();
     reg_write(REG_CTRL, 32'h1);
     wait_credits();
 
-    // A run by the whole procedure after the reset. A request sent while it runs waits until the
-    // filter is clear again.
+    // A run by the whole procedure after the resets. A request sent while it runs waits until the
+    // filter is clear again, and a fabric reset held across the end of the run leaves it to finish.
     starts = mbist_starts_written;
     ended = mbist_runs_ended;
     key = -1;
     fork
-      run_mbist(32'h0, 8'h0);
+      run_mbist(32'h0, 8'h0, .close_poll(1'b1), .fab_reset_end(1'b1));
       begin
         wait (mbist_starts_written != starts || mbist_runs_ended != ended);
         mesh_cycles(100);
