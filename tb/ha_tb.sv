@@ -914,6 +914,9 @@ module ha_tb;
   // follows lasts at least 256 cycles from there.
   longint mbist_busy_poll_cycle = 0;
 
+  // Request credits seen once ENABLE = 0 had reached the mesh domain, in the last run that cleared it
+  int mbist_disabled_credits = 0;
+
   function automatic void end_mbist_run();
     mbist_polling = 1'b0;
     mbist_runs_ended++;
@@ -998,6 +1001,13 @@ module ha_tb;
     reg_read(REG_BIST_CYCLES, value);
     if (value == 0 || value >= 5123) begin
       m.fail($sformatf("BIST_CYCLES is %0d in the middle of a run", value));
+    end
+
+    // ENABLE and SCRUB are set first, or their reads after both resets could not tell a reset register
+    // from one that kept its value
+    if (with_fab) begin
+      reg_write(REG_CTRL, 32'h1);
+      reg_write(REG_SCRUB, 32'd4);
     end
 
     fall = -1.0;
@@ -1232,7 +1242,7 @@ module ha_tb;
     int credits_seen;
     longint enable_cycle;
     fail_expected = (fail_lo != 0) || (fail_hi != 0);
-    credits_seen = m.slice_credits_seen[0];
+    credits_seen = from_start ? mbist_disabled_credits : m.slice_credits_seen[0];
     enable_cycle = -1;
     refusals = 0;
     accepted = 1'b0;
@@ -1259,6 +1269,9 @@ module ha_tb;
             return;
           end
         end while (!status[1]);
+        if (!from_start && refusals == 0) begin
+          mbist_disabled_credits = m.slice_credits_seen[0];
+        end
         mbist_idle_reads++;
       end
 
