@@ -2,9 +2,14 @@
 009: release run on layout r9 and the MBIST run after
 =====================================================
 
-This pass ran the release bars on release 1.0 and extended the bench's mbist run. The layout is r9
+This pass gave release 1.0 its release verdict and extended the bench's mbist run. The layout is r9
 throughout, and nothing in rtl/, constraints/ or flow/ changed. Slack, power and IR drop rest on the
 SRAMs' typical-only views, so they are estimates.
+
+.. image:: img/r9_layout_21.png
+   :width: 480
+
+The picture is layout r9, the same as in record 008.
 
 Release run
 ===========
@@ -16,8 +21,35 @@ machine beside it (up to twelve cores at times, during its single-threaded timin
 The flow rebuilt layout r9 in 9 min: its DEF and netlist are byte for byte those of the whole run w7,
 and its GDS differs from w7's only in the dates of the library and cell headers.
 
-The run started at 04:40 UTC. Its checks up to the timing audit all passed, and its verdict follows
-here once it ends.
+The sign-off command (1.6d) started at 04:40 UTC and ended at 09:43 (5 h 3 min; 5 h 13 min with the
+flow), with exit 0 and:
+
+.. code-block:: text
+
+   SIGNOFF PASS bucheon_ha: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+signoff/pending is empty, so the release bars found nothing open. Besides w7's 29 checks, record now
+passed too (21 of 21 figures within 2% of runs/signoff.csv, which w7 wrote): 115 of the run's 116
+figures equal w7's exactly, and the one that differs is the bench's simulation time (45.2 s
+against 51.7 s).
+
+================================================  ======  =============================================
+checks                                            result  items
+================================================  ======  =============================================
+lock, design, size, structure, crossings          pass    2, 14, 2, 7, 9
+bench, coverage, mutants, gatesim                 pass    16, 3, 2 (28 of 30, 20 of 20), 24
+equiv, rtl, faults                                pass    6, 7, 9
+placement, macros, grid, routing                  pass    4, 11, 7, 6
+drc, lvs, power, ir                               pass    3, 7, 4, 2
+parasitics, corners, electrical, slack            pass    3, 14, 19, 63 (SS setup +16.7, FF hold +12.4 ps)
+clocks, sdc, constrained, exceptions              pass    24, 33, 26, 3
+goals, record                                     pass    4, 21
+frozen, antenna, rebuilt, levels                  n/a     nothing to judge
+================================================  ======  =============================================
+
+As in w7, most of the time went to the timing audit of the three modes (about 4 h 50 min), in
+which the func and mbist port audits ran side by side from 05:17 to 07:34 and the shift audit
+after them until 09:33.
 
 Timing views one corner a session
 =================================

@@ -40,6 +40,7 @@ f9     sign-off    21       +16.7      0           +35.6/+12.4  n/a         n/a 
 r10    routed      21       +19.5      0           +35.3/+12.3  0           0         61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
 w7     sign-off    21       +16.7      0           +35.6/+12.4  0           pass      61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
 g1     gatesim     21       n/a        n/a         n/a          n/a         n/a       n/a        `009 <009_release_run_and_mbist_bench.rst>`_
+w8     release     21       +16.7      0           +35.6/+12.4  0           pass      61,609     `009 <009_release_run_and_mbist_bench.rst>`_
 =====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
 
 Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
@@ -62,7 +63,8 @@ alone on r6, r8 and r9, r7 a trial with a smaller input hold margin, r8 the layo
 enable tree repaired, r9 the layout whose hold repairs keep 20 ps of setup, and r10 a trial with the
 cut resistances set before extraction, which gave r9's figures again. w7 is the whole run on r9,
 made from a clean checkout. g1 is the sign-off command's gatesim check alone on r9 with the bench
-after release 1.0.
+after release 1.0, and w8 the release run (``--release``) on r9 rebuilt from a clean checkout of
+the tag v1.0.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
 written by ``signoff run ... --record``, last by the whole run on r9 (w7).
