@@ -67,6 +67,9 @@ module bucheon_ha
   // Configuration and status
   ha_cfg_t cfg;
   logic filter_ready;
+  logic filter_open;
+  logic lookups_idle;
+  logic filter_untouched;
   logic slice_idle;
   ha_ecc_event_t [3:0] ecc_event;
   logic proto_err_valid;
@@ -90,6 +93,7 @@ module bucheon_ha
   logic rf_bist_we;
   logic [5:0] rf_bist_waddr;
   logic [63:0] rf_bist_wdata;
+  logic [63:0] rf_bist_wmask;
   logic rf_bist_re;
   logic [5:0] rf_bist_raddr;
   logic [7:0][63:0] rf_rdata;
@@ -212,7 +216,7 @@ module bucheon_ha
     .ms_rsp_out_credit(ms_rsp_out_credit),
     .ms_dat_out_credit(ms_dat_out_credit),
     .cfg_enable(cfg.enable),
-    .filter_ready(filter_ready),
+    .filter_open(filter_open),
     .request_valid(request_valid),
     .request(request),
     .request_take(request_take),
@@ -273,7 +277,10 @@ module bucheon_ha
     .memrd_addr(memrd_addr),
     .result(result),
     .result_unsafe(result_unsafe),
-    .filter_ready(filter_ready)
+    .filter_ready(filter_ready),
+    .filter_open(filter_open),
+    .lookups_idle(lookups_idle),
+    .filter_untouched(filter_untouched)
   );
 
   ha_tracker #(
@@ -470,6 +477,7 @@ module bucheon_ha
     .bist_we(rf_bist_we),
     .bist_waddr(rf_bist_waddr),
     .bist_wdata(rf_bist_wdata),
+    .bist_wmask(rf_bist_wmask),
     .bist_re(rf_bist_re),
     .bist_raddr(rf_bist_raddr),
     .bist_rdata(rf_rdata)
@@ -582,7 +590,7 @@ module bucheon_ha
     .clk(mesh_clk),
     .rst(mesh_rst),
     .start(mbist_start),
-    .allowed(!cfg.enable && slice_idle),
+    .allowed(!cfg.enable && slice_idle && lookups_idle && filter_untouched),
     .busy(mbist_busy),
     .done(mbist_done),
     .refused(mbist_refused),
@@ -599,6 +607,7 @@ module bucheon_ha
     .rf_bist_we(rf_bist_we),
     .rf_bist_waddr(rf_bist_waddr),
     .rf_bist_wdata(rf_bist_wdata),
+    .rf_bist_wmask(rf_bist_wmask),
     .rf_bist_re(rf_bist_re),
     .rf_bist_raddr(rf_bist_raddr),
     .rf_rdata(rf_rdata)

@@ -23,7 +23,7 @@ module ha_ingress
   input  logic ms_dat_out_credit,
 
   input  logic cfg_enable,
-  input  logic filter_ready,
+  input  logic filter_open,
 
   output logic request_valid,
   output req_flit_t request,
@@ -132,8 +132,8 @@ module ha_ingress
 
   // Credits owed to the mesh stop
   // A credit that falls due while the slice may return it goes straight to the port register, so it is
-  // on the pins two cycles after the flit. The counters hold the credits owed after reset and any that
-  // fall due while the filter is not ready or ENABLE is 0.
+  // on the pins two cycles after the flit. Response and data credits always may. The counters hold the
+  // credits owed after reset, and request credits that fall due while the filter is closed or ENABLE is 0.
   logic [2:0] req_owed;
   logic [2:0] rsp_owed;
   logic [2:0] dat_owed;
@@ -145,13 +145,13 @@ module ha_ingress
   logic rsp_give;
   logic dat_give;
 
-  assign req_open = filter_ready && cfg_enable;
+  assign req_open = filter_open && cfg_enable;
   assign req_direct = leave && req_open;
-  assign rsp_direct = rsp_valid_q && filter_ready;
-  assign dat_direct = dat_valid_q && filter_ready;
+  assign rsp_direct = rsp_valid_q;
+  assign dat_direct = dat_valid_q;
   assign req_give = (req_owed != 3'd0) && req_open && !leave;
-  assign rsp_give = (rsp_owed != 3'd0) && filter_ready && !rsp_valid_q;
-  assign dat_give = (dat_owed != 3'd0) && filter_ready && !dat_valid_q;
+  assign rsp_give = (rsp_owed != 3'd0) && filter_open && !rsp_valid_q;
+  assign dat_give = (dat_owed != 3'd0) && filter_open && !dat_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,8 +163,8 @@ module ha_ingress
       ms_dat_in_credit <= 1'b0;
     end else begin
       req_owed <= req_owed + 3'(leave && !req_open) - 3'(req_give);
-      rsp_owed <= rsp_owed + 3'(rsp_valid_q && !filter_ready) - 3'(rsp_give);
-      dat_owed <= dat_owed + 3'(dat_valid_q && !filter_ready) - 3'(dat_give);
+      rsp_owed <= rsp_owed - 3'(rsp_give);
+      dat_owed <= dat_owed - 3'(dat_give);
       ms_req_credit <= req_direct || req_give;
       ms_rsp_in_credit <= rsp_direct || rsp_give;
       ms_dat_in_credit <= dat_direct || dat_give;

@@ -19,6 +19,7 @@ module ha_line_buffer (
   input  logic bist_we,
   input  logic [5:0] bist_waddr,
   input  logic [63:0] bist_wdata,
+  input  logic [63:0] bist_wmask,
   input  logic bist_re,
   input  logic [5:0] bist_raddr,
   output logic [7:0][63:0] bist_rdata
@@ -76,6 +77,7 @@ module ha_line_buffer (
       .bist_we(bist_we),
       .bist_waddr(bist_waddr),
       .bist_wdata(bist_wdata),
+      .bist_wmask(bist_wmask),
       .bist_re(bist_re),
       .bist_raddr(bist_raddr)
     );

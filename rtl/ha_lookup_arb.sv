@@ -3,7 +3,8 @@
 // the head of the request queue, and scrubs last. A bank takes a lookup only if it is ready and took
 // none one or three cycles before; a lookup to a set still in R2 to R5 is held back, and a request
 // whose line has an active entry joins its chain instead of launching. Scrubs and corrected replays go
-// only into an empty bank and keep it to themselves until their result is back.
+// only into an empty bank and keep it to themselves until their result is back. New requests and scrubs
+// stop in the first cycle of an MBIST run, a cycle before the registered filter_ready falls.
 module ha_lookup_arb
   import ha_pkg::*;
 (
@@ -70,7 +71,10 @@ module ha_lookup_arb
   output ha_lookup_res_t result,
   output logic result_unsafe,
 
-  output logic filter_ready
+  output logic filter_ready,
+  output logic filter_open,
+  output logic lookups_idle,
+  output logic filter_untouched
 );
 
   localparam int HISTORY = 4;
@@ -171,10 +175,11 @@ module ha_lookup_arb
   assign stage_ok = stage_valid && bank_free[stage_bank] && !stage_set_busy && job_ok && !collide &&
                     (!stage_is_read || stage_memrd_sent || memrd_ok) &&
                     (stage_corrected ? !bank_busy[stage_bank] : !corrected_pending[stage_bank]);
-  assign new_ok = request_valid && free_valid && filter_ready;
+  assign filter_open = filter_ready && !mbist_busy;
+  assign new_ok = request_valid && free_valid && filter_open;
   assign new_can_launch = bank_free[new_bank] && !corrected_pending[new_bank] && !new_set_busy &&
                           job_ok && memrd_ok && !collide;
-  assign scrub_ok = scrub_due && filter_ready && bank_free[scrub_bank] && !bank_busy[scrub_bank] &&
+  assign scrub_ok = scrub_due && filter_open && bank_free[scrub_bank] && !bank_busy[scrub_bank] &&
                     !corrected_pending[scrub_bank] && !collide;
 
   assign select_stage = stage_ok;
@@ -396,6 +401,28 @@ module ha_lookup_arb
       end else begin
         scrub_timer <= scrub_timer + 16'd1;
       end
+    end
+  end
+
+  // No lookup in R1 to R5
+  always_comb begin
+    lookups_idle = !(|exclusive);
+    for (int i = 0; i < HISTORY; i++) begin
+      if (hist_valid[i]) begin
+        lookups_idle = 1'b0;
+      end
+    end
+  end
+
+  // The filter has looked up no request since its last clear. MBIST may start only then, because the
+  // clear after a run would drop lines that cores still hold.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filter_untouched <= 1'b1;
+    end else if (init_start) begin
+      filter_untouched <= 1'b1;
+    end else if (launch && !select_scrub) begin
+      filter_untouched <= 1'b0;
     end
   end
 

@@ -1,7 +1,8 @@
 // At-speed memory BIST of all 40 macros at once. We run March C- (up w0; up r0 w1; up r1 w0;
 // down r0 w1; down r1 w0; down r0) over the 256 words of every filter macro, first with a solid and
 // then with a checkerboard background, one operation a cycle. The line-buffer register files follow
-// the same schedule while the address is below 64. Each macro's raw read data is compared in the cycle
+// the same schedule while the address is below 64, and test their bit-write mask in the 384 idle cycles
+// of elements 1 and 2 of the solid background. Each macro's raw read data is compared in the cycle
 // after its read, and a mismatch sets that macro's sticky fail bit.
 module ha_mbist (
   input  logic clk,
@@ -27,6 +28,7 @@ module ha_mbist (
   output logic rf_bist_we,
   output logic [5:0] rf_bist_waddr,
   output logic [63:0] rf_bist_wdata,
+  output logic [63:0] rf_bist_wmask,
   output logic rf_bist_re,
   output logic [5:0] rf_bist_raddr,
   input  logic [7:0][63:0] rf_rdata
@@ -48,6 +50,7 @@ module ha_mbist (
   logic sram_compare;
   logic rf_compare;
   logic [1:0] expected_pair;
+  logic [1:0] rf_expected_pair;
 
   // Next operation
   logic last_of_address;
@@ -118,6 +121,38 @@ module ha_mbist (
   assign issue_pair = {2{issue_polarity}} ^ (issue_background ? {~issue_address[0], issue_address[0]} : 2'b00);
   assign issue_rf = issue_address[7:6] == 2'b00;
 
+  // Mask test of the register files. Each row holds the element's written value P here, and takes six
+  // operations: write ~P under the even-bit mask, read, write P back, then the same under the odd-bit
+  // mask. A bit that is written whatever its mask reads ~P. 64 rows fill the 192 addresses exactly.
+  logic issue_mask;
+  logic mask_value;
+  logic [2:0] mask_step;
+  logic [5:0] mask_row;
+  logic mask_write;
+  logic [1:0] mask_pair;
+  logic [1:0] mask_bits;
+
+  assign issue_mask = !issue_background && ((issue_element == 3'd1) || (issue_element == 3'd2)) && !issue_rf;
+  assign mask_value = issue_element[0];
+  assign mask_write = (mask_step != 3'd1) && (mask_step != 3'd4);
+
+  always_comb begin
+    mask_bits = 2'b11;
+    case (mask_step)
+      3'd0: begin
+        mask_pair = {2{!mask_value}};
+        mask_bits = 2'b01;
+      end
+      3'd1: mask_pair = {mask_value, !mask_value};
+      3'd3: begin
+        mask_pair = {2{!mask_value}};
+        mask_bits = 2'b10;
+      end
+      3'd4: mask_pair = {!mask_value, mask_value};
+      default: mask_pair = {2{mask_value}};
+    endcase
+  end
+
   // Sequencer. The select registers change one cycle before the first and one after the last macro
   // access, because neither the functional nor the BIST timing mode times their transitions.
   logic issue;
@@ -182,8 +217,8 @@ module ha_mbist (
     end else begin
       bist_ce <= issue;
       bist_we <= issue && issue_write;
-      rf_bist_we <= issue && issue_rf && issue_write;
-      rf_bist_re <= issue && issue_rf && !issue_write;
+      rf_bist_we <= issue && ((issue_rf && issue_write) || (issue_mask && mask_write));
+      rf_bist_re <= issue && ((issue_rf && !issue_write) || (issue_mask && !mask_write));
     end
   end
 
@@ -202,11 +237,34 @@ module ha_mbist (
   end
 
   always_ff @(posedge clk) begin
+    if (state == BIST_IDLE) begin
+      mask_step <= 3'd0;
+      mask_row <= 6'd0;
+    end else if (issue && issue_mask) begin
+      if (mask_step == 3'd5) begin
+        mask_step <= 3'd0;
+        mask_row <= mask_row + 6'd1;
+      end else begin
+        mask_step <= mask_step + 3'd1;
+      end
+    end
+  end
+
+  // A register-file read carries its expected value in the write data
+  always_ff @(posedge clk) begin
     if (issue) begin
       bist_wdata <= {64{issue_pair}};
-      rf_bist_wdata <= {32{issue_pair}};
-      rf_bist_waddr <= issue_address[5:0];
-      rf_bist_raddr <= issue_address[5:0];
+      if (issue_rf) begin
+        rf_bist_wdata <= {32{issue_pair}};
+        rf_bist_wmask <= {64{1'b1}};
+        rf_bist_waddr <= issue_address[5:0];
+        rf_bist_raddr <= issue_address[5:0];
+      end else begin
+        rf_bist_wdata <= {32{mask_pair}};
+        rf_bist_wmask <= {32{mask_bits}};
+        rf_bist_waddr <= mask_row;
+        rf_bist_raddr <= mask_row;
+      end
     end
   end
 
@@ -228,6 +286,12 @@ module ha_mbist (
   end
 
   always_ff @(posedge clk) begin
+    if (rf_bist_re) begin
+      rf_expected_pair <= rf_bist_wdata[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       fail <= '0;
     end else if ((state == BIST_IDLE) && start && allowed) begin
@@ -239,7 +303,7 @@ module ha_mbist (
         end
       end
       for (int slice = 0; slice < 8; slice++) begin
-        if (rf_compare && (rf_rdata[slice] != {32{expected_pair}})) begin
+        if (rf_compare && (rf_rdata[slice] != {32{rf_expected_pair}})) begin
           fail[32 + slice] <= 1'b1;
         end
       end

@@ -13,6 +13,7 @@ module ha_rf_64x64 (
   input  logic bist_we,
   input  logic [5:0] bist_waddr,
   input  logic [63:0] bist_wdata,
+  input  logic [63:0] bist_wmask,
   input  logic bist_re,
   input  logic [5:0] bist_raddr
 );
@@ -24,11 +25,11 @@ module ha_rf_64x64 (
   logic macro_re;
   logic [5:0] macro_raddr;
 
-  // BIST mux; BIST always writes whole rows
+  // BIST mux
   assign macro_we = bist_sel ? bist_we : we;
   assign macro_waddr = bist_sel ? bist_waddr : waddr;
   assign macro_wdata = bist_sel ? bist_wdata : wdata;
-  assign macro_wmask = bist_sel ? {64{1'b1}} : wmask;
+  assign macro_wmask = bist_sel ? bist_wmask : wmask;
   assign macro_re = bist_sel ? bist_re : re;
   assign macro_raddr = bist_sel ? bist_raddr : raddr;
 

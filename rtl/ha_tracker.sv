@@ -489,9 +489,13 @@ module ha_tracker
     end
   end
 
-  // Data out: pick in stage a, read the row in stage b, load the output register in stage c
+  // Data out: pick in stage a, read the row in stage b, load the output register in stage c. The pick
+  // goes round the entries from the last one served, since allocation favours low entries and a fixed
+  // order would starve the others while credits are scarce.
   logic [ENTRIES-1:0] data_candidates;
+  logic [ENTRIES-1:0] data_upper;
   logic [ENTRIES-1:0] data_pick;
+  logic [5:0] data_pointer;
   logic read_valid;
   logic [5:0] read_entry;
   logic read_memwr;
@@ -500,8 +504,15 @@ module ha_tracker
     for (int i = 0; i < ENTRIES; i++) begin
       data_candidates[i] = want_data[i] && !(read_valid && (read_entry == 6'(i))) &&
                            !(line_valid && (line_entry == 6'(i)));
+      data_upper[i] = data_candidates[i] && (6'(i) > data_pointer);
     end
-    data_pick = dat_credit_ok ? lowest_one(data_candidates) : '0;
+    if (!dat_credit_ok) begin
+      data_pick = '0;
+    end else if (|data_upper) begin
+      data_pick = lowest_one(data_upper);
+    end else begin
+      data_pick = lowest_one(data_candidates);
+    end
   end
 
   assign dat_issue = |data_pick;
@@ -512,9 +523,13 @@ module ha_tracker
     if (rst) begin
       read_valid <= 1'b0;
       line_valid <= 1'b0;
+      data_pointer <= '0;
     end else begin
       read_valid <= dat_issue;
       line_valid <= read_valid;
+      if (dat_issue) begin
+        data_pointer <= encode(data_pick);
+      end
     end
   end
 
@@ -539,12 +554,23 @@ module ha_tracker
     end
   end
 
-  // Response out: pick in stage a, load the output register in stage b
+  // Response out: pick in stage a, load the output register in stage b, round the entries as for data
+  logic [ENTRIES-1:0] response_upper;
   logic [ENTRIES-1:0] response_pick;
+  logic [5:0] response_pointer;
   logic [1:0] pick_opcode;
 
   always_comb begin
-    response_pick = rsp_credit_ok ? lowest_one(want_response) : '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      response_upper[i] = want_response[i] && (6'(i) > response_pointer);
+    end
+    if (!rsp_credit_ok) begin
+      response_pick = '0;
+    end else if (|response_upper) begin
+      response_pick = lowest_one(response_upper);
+    end else begin
+      response_pick = lowest_one(want_response);
+    end
     pick_opcode = RSPO_COMP;
     for (int i = 0; i < ENTRIES; i++) begin
       if (response_pick[i]) begin
@@ -562,8 +588,12 @@ module ha_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_load <= 1'b0;
+      response_pointer <= '0;
     end else begin
       rsp_load <= rsp_issue;
+      if (rsp_issue) begin
+        response_pointer <= encode(response_pick);
+      end
     end
   end
 
