@@ -165,7 +165,7 @@ filter in about 260 mesh cycles and then returns its first credits, and the
 mesh stop returns its own first credits only after it has seen one of
 those. A fabric reset alone does not disturb mesh traffic. A mesh reset
 alone leaves the fabric-side registers as they are, and AHB-Lite accesses
-to mesh-side registers (offset 0x020 and above) end with ERROR until the
+to the mesh-side registers (STATUS to BIST_CYCLES) end with ERROR until the
 fabric side sees the mesh domain out of reset. The pass-through has no
 reset and runs through both.
 
@@ -206,9 +206,10 @@ Credits and configuration
 
 The slice grants 4 request, 4 response-in and 4 data-in credits. The mesh
 stop may grant up to 15 on each of the slice's three output channels. The
-throughput estimate in the specification assumes that the mesh stop's part
-of each credit loop on the snoop and response-in channels takes at most
-about 11 cycles.
+throughput of the specification holds at 21 entries while the mesh stop's
+part of each credit loop on the snoop and response-in channels takes at
+most 10 cycles. The response-in flits needed grow with TRACKER_ENTRIES, so
+this bound shrinks as TRACKER_ENTRIES grows.
 
 After both resets, software writes SLICE_ID (0x008) with the tile's slice
 number, which must match the mesh's address hash, MEM_NODE (0x00C) with the
@@ -228,7 +229,10 @@ MBIST
 A BIST run tests all 40 macros at speed with March C- and two backgrounds
 in 5,123 mesh cycles (bench b1), and the filter is cleared after it, about
 5,380 cycles in all. It is started over AHB-Lite while the slice is
-disabled and idle. The BIST registers, the start sequence, the macro index
+disabled and idle, after a mesh reset and before the first request, because
+a run overwrites the filter. A run is refused once the filter has looked up
+a request, so a later test needs the cores to give up their lines and a
+mesh reset first. The BIST registers, the start sequence, the macro index
 with instance names, the outcome of resets and traffic during a run and a
 worked example are in the interface document, section Memory BIST. The
 BIST mode's constraints time the run at speed, and the whole run w7 passed

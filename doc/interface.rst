@@ -411,8 +411,10 @@ code   protocol error
 0x03   data-in flit with the reserved opcode
 0x04   response or data with a home ID that has no active entry, or that
        its entry does not expect (for example a second CompAck, or MemData
-       without a MemRd)
-0x05   request flit while the request queue is full (no credit held)
+       without a MemRd). A SnpResp is counted by its home ID, whatever its
+       source node.
+0x05   request flit while the request queue is full (no credit held, and
+       none is returned)
 0x06   SnpData to a back-invalidation entry without a full byte mask, or
        announced by a sharer of a shared victim
 =====  ==================================================================
@@ -563,9 +565,11 @@ When answers leave and entries free
 -----------------------------------
 
 * CompData leaves only when every expected SnpResp is in, every SnpData that
-  a SnpResp announced is written into the line, and either MemData or
-  full-line SnpData is in. Comp leaves under the same condition without the
-  data.
+  a SnpResp announced is written into the line, and either MemData is in or
+  the masks of its SnpData together cover the line. Comp leaves under the
+  same condition without the data.
+* A read's MemRd and its snoops leave in either order, and its MemRd may
+  follow its own MemWr.
 * Any dirty snoop data returned to a read, from SnpShared or SnpInv, is
   written to memory by one MemWr of the merged line, under the same
   condition as CompData. CompData and this MemWr may leave in either order.
@@ -585,7 +589,7 @@ cycle 3 and the first snoop in cycle 7, provided the snoop channel has
 credit. The first snoop is never later than cycle 8 without contention. With
 the testbench's memory model (MemData 128 cycles after MemRd leaves) and
 mesh-stop model (answers 4 cycles after a message leaves) a read lives about
-142 cycles from request to free entry.
+143 cycles from request to free entry.
 
 Where requests meet
 ===================
@@ -665,6 +669,7 @@ Rules for cores and memory
 * Cores and memory accept every snoop, MemRd, MemWr and CompData.
 * A core sends no new request for a line while its own WriteBack or Evict
   of that line is unanswered.
+* A core sends CleanUnique only for a line that it holds.
 * A core answers every snoop with one SnpResp, followed by one SnpData when
   data follows is set.
 * Memory answers every MemRd with one MemData and every MemWr with one
@@ -675,7 +680,10 @@ Configuration and traffic
 
 The slice takes the configuration that the mesh domain holds. A write to
 CTRL, SLICE_ID, MEM_NODE or SCRUB reaches the mesh domain a few mesh cycles
-after the write completes. Each copy carries the fields written since the
+after the write completes. A write that meets the copy of an earlier write
+still in its four-phase handshake waits for that handshake, so the bound is
+10 fab cycles plus 15 mesh cycles after the write completes, about 60 mesh
+cycles at the nominal periods. Each copy carries the fields written since the
 last copy and leaves the others as they are in the mesh domain. When the
 mesh domain leaves reset, the first copy carries all four fields from the
 fab-side registers. SLICE_ID and MEM_NODE must be set before ENABLE, and
@@ -692,7 +700,7 @@ Resets and traffic
 A mesh reset is the mesh-wide reset, so the mesh stop and the cores are
 reset with the slice. All transactions, filter contents and mesh-side
 registers are lost. Every ``ms_*`` valid and credit output is 0 from the
-first ``mesh_clk`` edge after ``mesh_rst_n`` falls until the slice has left
+second ``mesh_clk`` edge after ``mesh_rst_n`` falls until the slice has left
 reset. The slice accepts no flit before it has returned a credit for it.
 The pass-through keeps running. AHB-Lite accesses to mesh-side registers end
 with ERROR while the mesh domain is in reset, as seen by the fabric side,
@@ -723,8 +731,9 @@ with no wait state. A mesh-side access goes through a request and
 acknowledge handshake into the mesh domain and completes after 4 wait
 states, or 5 for the second of two back-to-back mesh-side accesses, with
 both clocks at their nominal periods. Unmapped offsets read 0 and ignore
-writes with an OKAY
-response, as do writes to read-only registers. "Write clears" means that any
+writes with an OKAY response, also while the mesh domain is in reset, and
+writes to read-only registers are ignored with OKAY too. In every register,
+bits not listed read 0 and ignore writes. "Write clears" means that any
 write clears the register. An event in the same mesh cycle as the clear is
 kept.
 
@@ -849,7 +858,13 @@ operation a cycle. It runs March C- over the 256 words of every filter macro
 r0 downwards), first with a solid background and then with a checkerboard,
 in which the 0 pattern is 0xAAAA... at even addresses and 0x5555... at odd
 ones. The line-buffer register files take the same operations while the
-address is below 64. Each read is compared on all bits of the macro's raw
+address is below 64. While it is 64 or above in the two middle up elements
+of the solid background (r0 w1 and r1 w0), they test their bit-write mask
+instead. Each of the 64 rows then holds the element's written value P and
+takes six operations: a write of the inverse of P under the mask of the
+even bits, a read that expects the even bits inverted, a write of P under the
+full mask, and the same three under the mask of the odd bits. A bit that is
+written whatever its mask therefore fails. Each read is compared on all bits of the macro's raw
 read data in the next cycle, and a mismatch sets that macro's fail bit,
 which stays set until the next accepted start. The report is pass or fail
 per macro, not the failing address or bit.
@@ -867,7 +882,7 @@ BIST registers
 
 The five BIST registers are mesh-side registers (see AHB-Lite registers).
 A mesh reset returns them to their reset values, and a fabric reset does
-not change them. Bits not listed read 0 and ignore writes.
+not change them.
 
 .. list-table::
    :header-rows: 1
@@ -945,8 +960,17 @@ Starting a run
 --------------
 
 A start is allowed when ENABLE is 0 in the mesh domain, the slice is idle
-(no tracker or back-invalidation entry active and the request queue empty)
-and no run is in progress. The filter clear after a run does not matter. An
+(no tracker or back-invalidation entry active and the request queue empty),
+no scrub lookup is in the filter pipeline, no run is in progress, and the
+filter has looked up no request since it was last cleared, after a mesh
+reset or after a run. A start in the filter clear after a run is therefore
+allowed. The last rule is there because a run overwrites every filter word,
+which would lose the lines that cores still hold. A mesh reset also resets
+the cores, so MBIST runs after a mesh reset and before the first request,
+and may be repeated straight after a run. To test the macros later, the
+cores must give up their lines and the mesh domain must be reset first. A
+request that reaches the pins in the cycle in which an allowed start takes
+effect waits in the request queue until the filter clear after the run. An
 allowed start clears done, refused, the fail bits and BIST_CYCLES, and the
 run begins in the next mesh cycle after the write takes effect in the mesh
 domain. A start that is not allowed while no run is
@@ -957,18 +981,17 @@ changes nothing.
 Software runs MBIST with these AHB-Lite transfers:
 
 #. Write CTRL (0x004) with 0, so that ENABLE is 0.
-#. Read STATUS (0x020) until bit 1 (slice idle) is 1. Requests that the
-   mesh stop already holds credits for are still served after step 1, so
-   this can take a few hundred mesh cycles. The read also makes sure that
-   ENABLE = 0 has reached the mesh domain before the start does, because
-   the start leaves the fabric side only after the read has ended. A start
-   written straight after the CTRL write leaves together with the copy of
-   ENABLE, can reach the mesh domain a cycle ahead of it and is then
+#. Read STATUS (0x020) until bit 1 (slice idle) is 1. The read also makes
+   sure that ENABLE = 0 has reached the mesh domain before the start does,
+   because the start leaves the fabric side only after the read has ended.
+   A start written straight after the CTRL write leaves together with the
+   copy of ENABLE, can reach the mesh domain a cycle ahead of it and is then
    refused.
 #. Write BIST_CTRL (0x040) with 0x1.
 #. Read BIST_STATUS (0x044) until bit 0 (done) or bit 2 (refused) is 1. A
-   refused start means that a request arrived between steps 2 and 3, so go
-   back to step 2.
+   refused start means that the filter has looked up a request since it was
+   last cleared, or that a scrub lookup was in flight. In the second case
+   step 3 may be repeated. In the first, the run needs a mesh reset.
 #. Read BIST_FAIL_LO (0x048) and BIST_FAIL_HI (0x04C). Bit 3 of the last
    BIST_STATUS read of step 4 already tells whether any macro failed.
    BIST_CYCLES (0x050) may be read as a check of the run.
@@ -1047,7 +1070,9 @@ A run and the filter clear after it hold off all traffic except the
 pass-through, which keeps running. The slice is idle when the run starts,
 so no response or data flit is due, and it sends nothing on the snoop,
 response-out and data-out channels. No request credit is returned and no
-scrub lookup is made. Requests that the mesh stop sends on credits it
+scrub lookup is made. A response or data flit that arrives all the same is
+logged and dropped as unexpected, and its credit is returned two cycles
+after it, as at any other time. Requests that the mesh stop sends on credits it
 already holds wait in the 4-deep request queue and are served in arrival
 order once the clear ends, also while ENABLE is 0, although their credits
 are returned only when ENABLE is 1. Configuration writes are copied into

@@ -35,8 +35,8 @@ builds SnpShared to core 5, which is on the pins in cycle 7.
 SnpResp, SnpData and MemData come back in any order. SnpData is written into
 the entry's line-buffer row with its byte mask, and the entry remembers which
 bytes came from the snoop, so MemData writes only the other bytes. When every
-SnpResp is in, all announced data is written and MemData (or full-line
-SnpData) is in, the row is read and sent as CompData. Dirty snoop data is
+SnpResp is in, all announced data is written and MemData is in (or the masks
+of the SnpData together cover the line), the row is read and sent as CompData. Dirty snoop data is
 also written to memory by MemWr. The entry frees when CompAck, MemData and
 the MemWrAck of its MemWr are all in.
 
@@ -317,7 +317,11 @@ ahead of them. The arbiter serves, in order of priority, corrected replays,
 wake-ups and replays, the head of the request queue, and scrubs. Wake-ups
 and replays are picked round-robin over the entries. Their order between
 different lines is free and not visible at the ports, and on one line the
-chain order holds. The request queue is bypassed when it is empty.
+chain order holds. The entry that sends next on the data-out channel, and
+the one on the response-out channel, are picked round-robin too, starting
+after the entry served last. Allocation takes the lowest free entry, so a
+fixed order would starve the higher entries while output credits are
+scarce. The request queue is bypassed when it is empty.
 
 Line-buffer writes pass through one register stage, so that the macro
 inputs come straight from flops. The tracker forms the byte mask before that
@@ -339,8 +343,8 @@ gives their effect at the ports.
    its entry and its MemRd. A chained or replayed read sends MemRd with the
    lookup that is finally launched.
 #. CompData or Comp leaves only when every expected SnpResp is in, every
-   announced SnpData is written, and for CompData memory data or full-line
-   snoop data is in. The entry frees at CompAck, its MemData and the MemWrAck
+   announced SnpData is written, and for CompData either MemData is in or
+   the masks of its SnpData together cover the line. The entry frees at CompAck, its MemData and the MemWrAck
    of each of its MemWr.
 #. Dirty snoop data returned to a read, from SnpShared or SnpInv, is written
    to memory by MemWr from the line buffer, and the entry waits for
@@ -363,9 +367,12 @@ gives their effect at the ports.
    goes from the data-in register to the data-out register in the next
    cycle as MemWr. The BI entry frees when every SnpResp it expects is in
    and, if data was announced, the MemWrAck of its MemWr is in.
-#. MBIST start is refused unless ENABLE is 0 and the slice is idle. While
-   MBIST and the filter clear after it run, requests wait in the queue. The
-   filter clear after MBIST is automatic.
+#. MBIST start is refused unless ENABLE is 0, the slice is idle, no scrub
+   is in the filter pipeline and the filter has looked up no request since
+   its last clear, since a run would lose the lines that cores hold. New
+   requests and scrubs stop in the first cycle of a run. While MBIST and the
+   filter clear after it run, requests wait in the queue. The filter clear
+   after MBIST is automatic.
 #. Both resets last at least 64 ns. What a reset of one domain alone does is
    given under Resets below. The pass-through has no reset.
 
@@ -424,9 +431,8 @@ shift       1               any                        both ports at 200
                                                        MHz
 ==========  ==============  =========================  ===================
 
-Clock gates (``ha_clock_gate``) take ``scan_en`` on their test enable, and
-their enable is forced while their domain is in reset so that the gated flops
-see the synchronous reset.
+Clock gates (``ha_clock_gate``) take ``scan_en`` on their test enable. No
+flop behind a clock gate has a reset.
 
 Resets
 ------
@@ -447,8 +453,8 @@ to clear and how long that takes.
 ==========  =====================================  =====================
 reset       must clear                             takes
 ==========  =====================================  =====================
-mesh        synchronizer assertion and every       1 to 3 mesh cycles
-            mesh flop, clock gates forced open
+mesh        synchronizer assertion and every       up to 2 mesh edges
+            mesh flop                              after the fall
 mesh        the fab side sees the mesh reset,      up to 3 fab cycles
             ends a waiting access with ERROR and   plus 1, 16 ns
             drops its request
@@ -747,7 +753,14 @@ MBIST
 March C- has 10 operations per address, in six elements (w0, then up r0 w1,
 up r1 w0, down r0 w1, down r1 w0, and r0).
 On the 256-word macros that is 10 x 256 x 2 backgrounds = 5,120 cycles, and
-the 64-word register files finish within the same time. The backgrounds are
+the 64-word register files finish within the same time. They are idle while
+the address is 64 or above, and in the two middle up elements of the solid
+background they use those 2 x 192 = 384 cycles to test their bit-write
+mask: six operations a row (masked write of the inverse, read, full write
+back, for the even and then the odd bits) over 64 rows is exactly 384. The
+functional write mask of a register file leaves out bytes that snoop data
+wrote, so a stuck mask bit would corrupt merged lines, and scan does not
+reach the macro's own bit-write circuit. The backgrounds are
 all zeros and a checkerboard (0xAAAA... at even addresses and 0x5555... at
 odd ones). All 40 macros run at once. The run adds an entry cycle that sets
 the select registers, a cycle for the last read's compare and an exit cycle
@@ -773,15 +786,16 @@ cycle  event
 1      R1, entry allocated
 3      MemRd on the pins
 131    MemData on the pins (128 cycles later)
-132    data written into the line buffer
-135    CompData on the pins
-139    CompAck on the pins (4 cycles later)
-141    entry free
+133    data written into the line buffer (write stage)
+134    row read
+136    CompData on the pins
+140    CompAck on the pins (4 cycles later)
+142    entry free
 =====  ==============================================================
 
 With the cycle in which the freed entry is taken again, a read holds its
-entry for about 142 cycles, plus about 3 cycles of waiting for a bank. At
-21 entries that gives 21 / 145 = 0.145 requests a cycle against the required
+entry for about 143 cycles, plus about 3 cycles of waiting for a bank. At
+21 entries that gives 21 / 146 = 0.144 requests a cycle against the required
 21 / 150 = 0.140, a margin of 3%. Snoops and dirty data do not lengthen the
 life, since SnpResp comes back in 4 cycles and MemWrAck 32 cycles after a
 MemWr that leaves near cycle 14, both long before MemData.
@@ -791,9 +805,11 @@ victim with about one sharer, and about 15% of the reads cause a MemWr) we
 estimate per request about 2 snoop-channel flits and 2.1 response-in flits,
 which is 0.28 and 0.29 flits a cycle at the required rate. The slice returns
 a response-in credit 2 cycles after the flit, so with 4 credits the channel
-keeps up on average as long as the whole credit loop takes at most about 13
-cycles, which leaves the mesh stop about 11. The same holds for the snoop
-channel. A clean victim's BI entry lives about 12 cycles and a dirty one
+carries about 4 / (2 + n) flits a cycle, where n is the mesh stop's part of
+the loop. The average need alone would allow n up to about 11, and the
+integration notes give the bound at 21 entries. The same holds for the snoop
+channel. The need grows with TRACKER_ENTRIES (about 0.9 response-in flits a
+cycle at 64 entries), so the bound shrinks with it. A clean victim's BI entry lives about 12 cycles and a dirty one
 about 46, so the workload keeps about 3 of the 16 busy. These figures are
 estimates, and the sustained run measures the throughput and the BI
 occupancy.
