@@ -69,7 +69,13 @@
       "+test=credits",
       "+test=victims",
       "+test=writeback",
-      "+test=banks"
+      "+test=banks",
+      "+test=mbist_race",
+      "+test=mbist_held",
+      "+test=mbist_credits",
+      "+test=mbist_mask",
+      "+test=fair_data",
+      "+test=fair_response"
     ],
     "timescale": "1ns/1ps"
   },

@@ -369,20 +369,17 @@ module ha_tb;
 
       // Credits back to the slice, one a cycle on each channel
       if (m.stop_synced) begin
-        if (m.owed_out_credit[CH_SNP] > 0 && !m.withhold_credit[CH_SNP]) begin
+        if (m.owed_out_credit[CH_SNP] > 0 && !m.withhold_credit[CH_SNP] && m.credit_ready(CH_SNP)) begin
           ms_snp_credit <= 1'b1;
-          m.owed_out_credit[CH_SNP]--;
-          m.slice_out_credit[CH_SNP]++;
+          m.credit_back(CH_SNP);
         end
-        if (m.owed_out_credit[CH_RSP] > 0 && !m.withhold_credit[CH_RSP]) begin
+        if (m.owed_out_credit[CH_RSP] > 0 && !m.withhold_credit[CH_RSP] && m.credit_ready(CH_RSP)) begin
           ms_rsp_out_credit <= 1'b1;
-          m.owed_out_credit[CH_RSP]--;
-          m.slice_out_credit[CH_RSP]++;
+          m.credit_back(CH_RSP);
         end
-        if (m.owed_out_credit[CH_DAT] > 0 && !m.withhold_credit[CH_DAT]) begin
+        if (m.owed_out_credit[CH_DAT] > 0 && !m.withhold_credit[CH_DAT] && m.credit_ready(CH_DAT)) begin
           ms_dat_out_credit <= 1'b1;
-          m.owed_out_credit[CH_DAT]--;
-          m.slice_out_credit[CH_DAT]++;
+          m.credit_back(CH_DAT);
         end
       end
     end
@@ -1205,14 +1202,17 @@ module ha_tb;
   // Starting a run), checked against the expected fail bits. A refused start goes back to step 2, and
   // a refusal beyond refusals_expected is an error, since only the bench sends requests. With
   // from_start the run begins at step 3, as step 6 of the run before allows. The options from
-  // close_poll on add checks of the filter clear and of resets during the run.
+  // close_poll on add checks of the filter clear and of resets during the run. With
+  // reset_after_refusal a mesh reset follows the STATUS reads after a refusal, because the request
+  // that caused it was looked up in the filter, and the slice refuses every start after that until
+  // the filter is cleared again.
   task automatic run_mbist(input logic [31:0] fail_lo, input logic [7:0] fail_hi, input bit from_start = 1'b0,
                            input bit enable_after = 1'b1, input int refusals_expected = 0,
                            input bit print_cycles = 1'b0, input bit late_start = 1'b0,
                            input bit close_poll = 1'b0, input bit in_clear = 1'b0, input bit watch_clear = 1'b0,
                            input bit enable_in_clear = 1'b0, input int fab_reset_at = 0,
                            input bit fab_reset_end = 1'b0, input int mesh_reset_at = 0,
-                           input bit both_resets = 1'b0);
+                           input bit both_resets = 1'b0, input bit reset_after_refusal = 1'b0);
     logic [31:0] status;
     logic [31:0] value;
     logic [39:0] fail_read;
@@ -1273,6 +1273,12 @@ module ha_tb;
           mbist_disabled_credits = m.slice_credits_seen[0];
         end
         mbist_idle_reads++;
+      end
+      if (reset_after_refusal && refusals > 0) begin
+        mesh_reset_pulse(64.0 + $urandom_range(20));
+        mbist_kept_fail = '0;
+        expect_credits_after_clear();
+        reg_expect(REG_STATUS, 32'hffff_ffff, 32'h3, "STATUS after the mesh reset that follows a refused MBIST start");
       end
 
       // Step 3, start, with in_clear during the filter clear of the run before
@@ -1433,7 +1439,7 @@ module ha_tb;
       end
       credits_kept = 4 - m.req_credits;
       if (credits_kept == 0) begin
-        m.fail("no request credit kept for the request served while ENABLE was 0");
+        m.fail("no request credit kept while ENABLE was 0");
       end
       if (m.slice_credits_seen[0] != credits_seen) begin
         m.fail($sformatf("%0d request credits returned during MBIST while ENABLE was 0",
@@ -1530,6 +1536,14 @@ module ha_tb;
     end_mbist_run();
   endtask
 
+  // A mesh reset, which resets the cores as well. The filter has then looked up no request since its
+  // clear, which an MBIST start needs.
+  task automatic mesh_restart();
+    mesh_reset_pulse(64.0 + $urandom_range(20));
+    mbist_kept_fail = '0;
+    wait_credits();
+  endtask
+
   task automatic test_mbist();
     int key;
     int idle_reads;
@@ -1590,8 +1604,10 @@ module ha_tb;
     reg_expect(REG_STATUS, 32'h7, 32'h3, "STATUS after the back-invalidations");
     reg_write(REG_CTRL, 32'h1);
 
-    // A run with a second start in its last busy cycle
+    // A run with a second start in its last busy cycle. The slice has looked up requests since its
+    // filter was cleared, so a mesh reset comes first.
     flush_all_caches();
+    mesh_restart();
     run_mbist(32'h0, 8'h0, .print_cycles(1'b1), .late_start(1'b1));
 
     // The late start was ignored, and the filter works again after its clear
@@ -1605,6 +1621,7 @@ module ha_tb;
     expect_clean_logs("after an MBIST run with a start in its last busy cycle");
     flush_all_caches();
     m.memory_latency = 128;
+    mesh_restart();
 
     // Stuck bit in bank 2 tag macro 1, the run of the worked example
     plant_stuck(0, "u_bank2.g_quad[1].u_tag", 77, 128'h1 << 40, '0);
@@ -1613,7 +1630,9 @@ module ha_tb;
 
     // Stuck bit in bank 0 sharer macro 2. A request reaches the slice between steps 2 and 3, so the
     // first start is refused, and the procedure goes back to step 2 and reads STATUS until the request
-    // is served. Memory answers it late so that it is still open when step 2 begins again.
+    // is served. Memory answers it late so that it is still open when step 2 begins again. The filter
+    // has looked the request up, so a mesh reset must follow before the start is accepted, and the
+    // cores drop their lines with it.
     plant_stuck(0, "u_bank0.g_quad[2].u_sharer", 200, 128'h1 << 100, 128'h1 << 100);
     m.memory_latency = 400;
     early_line = m.line_at(1, 150, 40);
@@ -1621,7 +1640,8 @@ module ha_tb;
     ended = mbist_runs_ended;
     key = -1;
     fork
-      run_mbist(32'h1 << 6, 8'h0, .enable_after(1'b0), .refusals_expected(1), .close_poll(1'b1));
+      run_mbist(32'h1 << 6, 8'h0, .enable_after(1'b0), .refusals_expected(1), .close_poll(1'b1),
+                .reset_after_refusal(1'b1));
       begin
         wait (mbist_idle_reads != idle_reads || mbist_runs_ended != ended);
         if (mbist_runs_ended == ended) begin
@@ -1633,13 +1653,10 @@ module ha_tb;
     m.memory_latency = 128;
     clear_all();
 
-    // The runs clear the filter, so core 30 drops the line too
-    m.lines.delete(early_line);
-
     // Stuck bit in line-buffer macro 3, in a run started in the filter clear of the run before, as
     // step 6 allows. A fabric reset halfway through leaves it running, and the clear is repeated after it.
-    // ENABLE is set in that clear, and the credit of the request served while ENABLE was 0 follows
-    // the clear.
+    // ENABLE is set in that clear, and the request credits that the slice kept while ENABLE was 0,
+    // those owed since the mesh reset, follow the clear.
     plant_stuck(0, "u_line_buffer.g_slice[3].u_rf", 9, 128'h1 << 5, 128'h1 << 5);
     run_mbist(32'h0, 8'h08, .from_start(1'b1), .close_poll(1'b1), .in_clear(1'b1), .watch_clear(1'b1),
               .enable_in_clear(1'b1), .fab_reset_at(2500));
@@ -1657,7 +1674,9 @@ module ha_tb;
     m.memory_latency = 128;
 
     // A mesh reset in the middle of a run, which has set the fail bit of a stuck bit in bank 1 tag
-    // macro 2 by then. The mesh reset also resets the cores, so their lines are dropped.
+    // macro 2 by then. The mesh reset also resets the cores, so their lines are dropped. The run
+    // itself follows a mesh reset, since the traffic above was looked up in the filter.
+    mesh_restart();
     plant_stuck(0, "u_bank1.g_quad[2].u_tag", 3, 128'h1 << 70, 128'h1 << 70);
     run_mbist(32'h1 << 10, 8'h0, .enable_after(1'b0), .mesh_reset_at(1200));
     clear_all();
@@ -1698,6 +1717,463 @@ module ha_tb;
     wait_credits();
 
     mixed_traffic(200, 8, 4);
+    finish_test();
+  endtask
+
+  // Flits the slice has sent on its three output channels
+  function automatic int flits_out();
+    return m.out_flits[CH_SNP] + m.out_flits[CH_RSP] + m.out_flits[CH_DAT];
+  endfunction
+
+  // A read on a held request credit in each mesh cycle around the one in which an MBIST start takes
+  // effect in the mesh domain. The start is written from a fab edge, and the read reaches the pins
+  // `offset` mesh cycles after the edge that ends the write's address phase. Either the start is
+  // refused and the read is served at once, or the run starts and the read waits in the queue until
+  // the filter clear after the run is over. A point whose run started ends with a mesh reset once the
+  // read has waited 100 cycles, except the first, which runs to the end of the clear.
+  task automatic test_mbist_race();
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [37:0] addr;
+    int outcome;
+    int key;
+    int tries;
+    int flits_before;
+    int poll_flits;
+    int refused;
+    int started;
+    bit full_run;
+    realtime phase;
+    realtime address_end;
+    longint pin_cycle;
+    longint start;
+    bring_up();
+    refused = 0;
+    started = 0;
+    full_run = 1'b0;
+    for (int offset = 2; offset <= 24; offset++) begin
+      // Each point starts from a mesh reset with no request sent since, and ENABLE cleared after the
+      // request credits came back
+      if (offset > 2) begin
+        mesh_reset_pulse(64.0);
+        reg_write(REG_CTRL, 32'h1);
+        wait_credits();
+      end
+      reg_write(REG_CTRL, 32'h0);
+      reg_expect(REG_STATUS, 32'hffff_ffff, 32'h3, $sformatf("STATUS before the MBIST start of point %0d", offset));
+      addr = m.line_at(offset % 4, 20 + offset, 7);
+      flits_before = flits_out();
+
+      // Start write, and the read timed from the end of its address phase. The write leaves from a fab
+      // edge 0.3 to 0.45 ns after a mesh edge at every point, so that the start takes the same number
+      // of mesh cycles to take effect each time and the sweep meets every cycle around that one.
+      do begin
+        @(posedge fab_clk);
+        phase = $realtime - mesh_edge_time;
+      end while (phase < 0.3 || phase > 0.45);
+      address_end = $realtime + fab_period_ns;
+      fork
+        begin
+          #(0.3);
+          ahb_transfer(1'b1, REG_BIST_CTRL, 32'h1, unused, outcome, 1'b1);
+        end
+        begin
+          @(posedge fab_clk);
+          #(0.2);
+          pin_cycle = ((mesh_edge_time > address_end) ? m.cycle - 1 : m.cycle) + offset;
+          key = m.must_issue(offset + 1, 0, addr, int'(pin_cycle - m.cycle));
+        end
+      join
+      if (outcome != AHB_OKAY) begin
+        m.fail($sformatf("MBIST start write of point %0d ended with outcome %0d", offset, outcome));
+      end
+      tries = 0;
+      do begin
+        reg_read(REG_BIST_STATUS, status);
+        tries++;
+      end while (status[2:1] == 2'b00 && tries < 4);
+
+      if (status == 32'h4) begin
+        // Refused: the read is served at once, with ENABLE 0 on a credit the mesh stop held
+        refused++;
+        wait_request(key, 2000);
+        reg_expect(REG_BIST_STATUS, 32'hffff_ffff, 32'h4, $sformatf("BIST_STATUS after the read of point %0d", offset));
+      end else if (status == 32'h2) begin
+        // Run started: nothing leaves while it lasts, and the read waits in the queue
+        started++;
+        reg_expect(REG_STATUS, 32'hffff_ffff, 32'h4, $sformatf("STATUS while the read of point %0d waits during MBIST",
+                                                               offset));
+        while (m.cycle < pin_cycle + 100) begin
+          @(posedge mesh_clk);
+        end
+        if (flits_out() != flits_before) begin
+          m.fail($sformatf("MBIST start accepted with a read on the pins %0d cycles after its address phase, but flits left on the snoop, response-out and data-out channels during the run: %0d (MemRd of line %h %0s)",
+                           offset, flits_out() - flits_before, addr, m.memrd_cycle.exists(addr) ? "sent" : "not sent"));
+        end
+        if (!full_run) begin
+          full_run = 1'b1;
+          start = m.cycle;
+          do begin
+            mesh_cycles(250);
+            reg_read(REG_BIST_STATUS, status);
+          end while (status[1] && m.cycle - start < 8000);
+          if (status !== 32'h1) begin
+            m.fail($sformatf("BIST_STATUS reads %h at the end of the run of point %0d, expected done", status, offset));
+          end
+          reg_expect(REG_BIST_FAIL_LO, 32'hffff_ffff, 32'h0, "BIST_FAIL_LO of a run with a read waiting");
+          reg_expect(REG_BIST_FAIL_HI, 32'hffff_ffff, 32'h0, "BIST_FAIL_HI of a run with a read waiting");
+          reg_expect(REG_BIST_CYCLES, 32'hffff_ffff, 32'd5123, "BIST_CYCLES of a run with a read waiting");
+
+          // A STATUS read that shows the clear has begun after every flit so far
+          do begin
+            poll_flits = flits_out();
+            reg_read(REG_STATUS, status);
+            if (!status[0] && poll_flits != flits_before) begin
+              m.fail($sformatf("%0d flits left before the filter clear after the MBIST run of point %0d had ended",
+                               poll_flits - flits_before, offset));
+            end
+          end while (!status[0] && m.cycle - start < 9000);
+          wait_request(key, 2000);
+          m.info($sformatf("point %0d ran to the end: the read's MemRd left %0d cycles after the read reached the pins",
+                           offset, m.memrd_cycle[addr] - pin_cycle));
+        end
+      end else begin
+        m.fail($sformatf("BIST_STATUS reads %h after the MBIST start of point %0d", status, offset));
+      end
+    end
+    m.info($sformatf("MBIST start against a read in 23 mesh cycles: %0d refused, %0d runs started", refused, started));
+    if (refused == 0 || started == 0 || !full_run) begin
+      m.fail("bench: the sweep did not cross the cycle in which the start takes effect");
+    end
+
+    mesh_reset_pulse(64.0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_credits();
+    mixed_traffic(80, 8, 4);
+    finish_test();
+  endtask
+
+  // MBIST against lines that the cores hold. After the filter has looked up a request, every start is
+  // refused until a mesh reset or the clear after a run, so a line that a core holds modified is
+  // never forgotten. Both starts before the traffic are accepted: one right after the mesh reset,
+  // one right after that run.
+  task automatic test_mbist_held();
+    logic [37:0] line;
+    logic [31:0] status;
+    longint start;
+    bring_up();
+    plant_stuck(0, "u_bank1.g_quad[3].u_sharer", 12, 128'h1 << 7, 128'h1 << 7);
+    run_mbist(32'h1 << 15, 8'h0, .enable_after(1'b0));
+    clear_all();
+    plant_stuck(0, "u_line_buffer.g_slice[2].u_rf", 40, 128'h1 << 9, '0);
+    run_mbist(32'h0, 8'h04, .from_start(1'b1));
+    clear_all();
+    wait_credits();
+
+    // Core 12 takes line X with RdUnique and writes it
+    line = m.line_at(2, 33, 5);
+    own_line(12, line, 1'b1);
+    if (!m.get_line(line).dirty) begin
+      m.fail("bench: core 12 did not write line X");
+    end
+
+    // The software procedure, which must end with the start refused and the last run's results kept
+    reg_write(REG_CTRL, 32'h0);
+    start = m.cycle;
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (!status[1] && m.cycle - start < 5000);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    start = m.cycle;
+    do begin
+      mesh_cycles(20);
+      reg_read(REG_BIST_STATUS, status);
+    end while (!status[0] && !status[2] && m.cycle - start < 9000);
+    if (status !== 32'hC) begin
+      m.fail($sformatf("MBIST start while core 12 holds line %h modified: BIST_STATUS %h, expected C (refused, fail bits of the last run kept)",
+                       line, status));
+    end
+    reg_expect(REG_BIST_FAIL_LO, 32'hffff_ffff, 32'h0, "BIST_FAIL_LO kept after a refused start");
+    reg_expect(REG_BIST_FAIL_HI, 32'hffff_ffff, 32'h04, "BIST_FAIL_HI kept after a refused start");
+    reg_expect(REG_BIST_CYCLES, 32'hffff_ffff, 32'd5123, "BIST_CYCLES kept after a refused start");
+    reg_write(REG_CTRL, 32'h1);
+
+    // Core 40 reads X: the filter must still list core 12 as owner
+    m.snooped_cores.delete(line);
+    share_line(40, line);
+    expect_snooped(line, 64'h1 << 12, "RdShared of a line held modified across a refused MBIST start");
+    mixed_traffic(80, 8, 4);
+    finish_test();
+  endtask
+
+  // Response-in and data-in flits and credits on the pins while watched, by mesh cycle
+  bit inbound_watch = 1'b0;
+  longint inbound_cycle = 0;
+  longint rsp_flit_cycles[$];
+  longint rsp_credit_cycles[$];
+  longint dat_flit_cycles[$];
+  longint dat_credit_cycles[$];
+
+  always @(posedge mesh_clk) begin
+    inbound_cycle++;
+    if (inbound_watch) begin
+      if (ms_rsp_in_valid === 1'b1) begin
+        rsp_flit_cycles.push_back(inbound_cycle);
+      end
+      if (ms_rsp_in_credit === 1'b1) begin
+        rsp_credit_cycles.push_back(inbound_cycle);
+      end
+      if (ms_dat_in_valid === 1'b1) begin
+        dat_flit_cycles.push_back(inbound_cycle);
+      end
+      if (ms_dat_in_credit === 1'b1) begin
+        dat_credit_cycles.push_back(inbound_cycle);
+      end
+    end
+  end
+
+  // Every flit seen so far has its credit exactly two cycles later
+  function automatic void expect_credit_pairs(input string channel, ref longint flits[$], ref longint credits[$],
+                                              input string what);
+    foreach (flits[i]) begin
+      if (i >= credits.size()) begin
+        m.fail($sformatf("%s: no %s credit for the flit on the pins %0d cycles ago, expected it after 2",
+                         what, channel, inbound_cycle - flits[i]));
+      end else if (credits[i] - flits[i] != 2) begin
+        m.fail($sformatf("%s: %s credit %0d cycles after its flit, expected 2", what, channel, credits[i] - flits[i]));
+      end
+    end
+    if (credits.size() > flits.size()) begin
+      m.fail($sformatf("%s: %0d %s credits for %0d flits", what, credits.size(), channel, flits.size()));
+    end
+    flits.delete();
+    credits.delete();
+  endfunction
+
+  // Stray CompAck and MemData during an MBIST run. Each is logged and its credit is on the pins two
+  // cycles after it, as at any other time.
+  task automatic test_mbist_credits();
+    logic [31:0] status;
+    longint start;
+    bring_up();
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_STATUS, 32'hffff_ffff, 32'h3, "STATUS before the MBIST start");
+    reg_write(REG_BIST_CTRL, 32'h1);
+    start = m.cycle;
+    reg_expect(REG_BIST_STATUS, 32'hffff_ffff, 32'h2, "BIST_STATUS after the start");
+    mesh_cycles(300);
+    inbound_watch = 1'b1;
+
+    // One flit a channel
+    m.inject_response(RSPI_COMP_ACK, 5, 3, 1'b0);
+    mesh_cycles(10);
+    expect_credit_pairs("response-in", rsp_flit_cycles, rsp_credit_cycles, "CompAck to an idle entry during MBIST");
+    expect_proto_err(8'h04, "CompAck to an idle tracker entry during MBIST");
+    m.inject_data(DATI_MEM_DATA, int'(m.mem_node), 4, FULL_MASK);
+    mesh_cycles(10);
+    expect_credit_pairs("data-in", dat_flit_cycles, dat_credit_cycles, "MemData to an idle entry during MBIST");
+    expect_proto_err(8'h04, "MemData to an idle tracker entry during MBIST");
+
+    // All four credits of each channel, back to back, and the same again once they are back
+    while (m.cycle - start < 2000) begin
+      @(posedge mesh_clk);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        m.inject_response(RSPI_COMP_ACK, 6 + i, 5 + i, 1'b0);
+        m.inject_data(DATI_MEM_DATA, int'(m.mem_node), 9 + i, FULL_MASK);
+      end
+      mesh_cycles(20);
+      expect_credit_pairs("response-in", rsp_flit_cycles, rsp_credit_cycles,
+                          $sformatf("four CompAcks to idle entries during MBIST, round %0d", round));
+      expect_credit_pairs("data-in", dat_flit_cycles, dat_credit_cycles,
+                          $sformatf("four MemData to idle entries during MBIST, round %0d", round));
+      if (m.rsp_q.size() != 0 || m.dat_q.size() != 0) begin
+        m.fail($sformatf("round %0d of stray flits during MBIST: flits still waiting for a credit, CompAck %0d, MemData %0d",
+                         round, m.rsp_q.size(), m.dat_q.size()));
+        m.rsp_q.delete();
+        m.dat_q.delete();
+      end
+    end
+    expect_proto_err(8'h04, "CompAcks and MemData to idle tracker entries during MBIST");
+    inbound_watch = 1'b0;
+    reg_expect(REG_BIST_STATUS, 32'hffff_ffff, 32'h2, "BIST_STATUS after the stray flits");
+
+    // The run goes on to pass, and the slice works after the clear
+    do begin
+      mesh_cycles(250);
+      reg_read(REG_BIST_STATUS, status);
+    end while (status[1] && m.cycle - start < 8000);
+    if (status !== 32'h1) begin
+      m.fail($sformatf("BIST_STATUS reads %h at the end of a run with stray flits, expected done", status));
+    end
+    reg_expect(REG_BIST_FAIL_LO, 32'hffff_ffff, 32'h0, "BIST_FAIL_LO of a run with stray flits");
+    reg_expect(REG_BIST_FAIL_HI, 32'hffff_ffff, 32'h0, "BIST_FAIL_HI of a run with stray flits");
+    reg_expect(REG_BIST_CYCLES, 32'hffff_ffff, 32'd5123, "BIST_CYCLES of a run with stray flits");
+    reg_write(REG_CTRL, 32'h1);
+    wait_credits();
+    mixed_traffic(80, 8, 4);
+    finish_test();
+  endtask
+
+  // A bit of a line-buffer macro's write mask stuck active, forced on the wrapper's mask net while a
+  // run lasts. Only the masked writes that MBIST makes to the register files can find it.
+  task automatic test_mbist_mask();
+    int starts;
+    int ended;
+    bring_up();
+    starts = mbist_starts_written;
+    ended = mbist_runs_ended;
+    fork
+      run_mbist(32'h0, 8'h20, .enable_after(1'b0));
+      begin
+        wait (mbist_starts_written != starts || mbist_runs_ended != ended);
+        force ha_tb.dut.u_line_buffer.g_slice[5].u_rf.macro_wmask[43] = 1'b1;
+        wait (mbist_runs_ended != ended);
+        release ha_tb.dut.u_line_buffer.g_slice[5].u_rf.macro_wmask[43];
+      end
+    join
+    if (mbist_kept_fail !== 40'h20_0000_0000) begin
+      m.fail($sformatf("write-mask bit 43 of line-buffer slice 5 stuck active: MBIST fail bits %h, expected only bit 37 (BIST_FAIL_HI bit 5)",
+                       mbist_kept_fail));
+    end
+    reg_write(REG_CTRL, 32'h1);
+    wait_credits();
+    mixed_traffic(80, 8, 4);
+    finish_test();
+  endtask
+
+  // Requests from the mesh stop in every cycle in which it holds a request credit, with the longest
+  // wait from the pins to the answer held to `bound` cycles. Reads go to lines that no core holds,
+  // tag `tag_base` upwards. With `held` set the requests are instead the Evict or WriteBack of each
+  // line in `held`, in order, until they run out.
+  task automatic load_with_bound(input int cycles, input int bound, input int tag_base, input string what,
+                                 ref logic [37:0] held[$], input bit use_held, output int sent,
+                                 output longint worst);
+    longint start;
+    longint age;
+    int next;
+    int core;
+    int op;
+    logic [37:0] addr;
+    line_state_t state;
+    start = m.cycle;
+    next = 0;
+    sent = 0;
+    worst = 0;
+    while (m.cycle - start < cycles && (!use_held || next < held.size())) begin
+      while (m.req_q.size() < 2 && (!use_held || next < held.size())) begin
+        if (use_held) begin
+          addr = held[next];
+          state = m.get_line(addr);
+          core = (state.owner >= 0) ? state.owner : $clog2(state.holders);
+          op = (state.owner == core && state.dirty) ? 3 : 4;
+        end else begin
+          addr = m.line_at(next % 4, (next / 4) % 256, tag_base + next / 1024);
+          core = $urandom_range(CORES - 1);
+          op = $urandom_range(1);
+        end
+        void'(m.must_issue(core, op, addr));
+        next++;
+        sent++;
+      end
+      @(posedge mesh_clk);
+      foreach (m.pending[k]) begin
+        if (m.pending[k].sent >= 0) begin
+          age = m.cycle - m.pending[k].sent;
+          if (age > worst) begin
+            worst = age;
+          end
+          if (age > bound) begin
+            m.fail($sformatf("%s: %s of line %h by core %0d unanswered %0d cycles after it reached the pins, the bound is %0d",
+                             what, op_name(m.pending[k].op), m.pending[k].addr, m.pending[k].core, age, bound));
+            m.report_open();
+            finish_run();
+          end
+        end
+      end
+    end
+    m.info($sformatf("%s: %0d requests in %0d cycles, longest wait %0d cycles", what, sent, m.cycle - start, worst));
+  endtask
+
+  // Bring-up in which the mesh stop hands out `credits` credits on one output channel
+  task automatic bring_up_with_credits(input int channel, input int credits);
+    m.withhold_credit[channel] = 1'b1;
+    power_on(100.0);
+    configure();
+    while (!m.stop_synced) begin
+      @(posedge mesh_clk);
+    end
+    m.owed_out_credit[channel] = credits;
+    m.withhold_credit[channel] = 1'b0;
+    wait_credits();
+  endtask
+
+  // Longest wait from the pins to the answer under the loads below. Round-robin among 21 entries
+  // answers every request within a few hundred cycles, and an entry that lost every pick to lower
+  // ones waits as long as the load lasts.
+  localparam int FAIR_BOUND = 2000;
+
+  // CompData of every tracker entry with one data-out credit, which the mesh stop returns 0 to 4
+  // cycles after it takes each flit, and reads in every cycle that has a request credit
+  task automatic test_fair_data();
+    logic [37:0] none[$];
+    int sent;
+    longint worst;
+    bring_up_with_credits(CH_DAT, 1);
+    m.credit_delay_max[CH_DAT] = 4;
+    m.memory_latency = 5;
+    m.ack_latency = 2;
+    load_with_bound(12000, FAIR_BOUND, 1000, "reads with one data-out credit", none, 1'b0, sent, worst);
+    wait_idle();
+    m.memory_latency = 128;
+    m.ack_latency = 4;
+    m.credit_delay_max[CH_DAT] = 0;
+    finish_test();
+  endtask
+
+  // EvictAck and WbGrant of every tracker entry with one response-out credit, then two, which the
+  // mesh stop returns 0 to 4 cycles after it takes each flit. The cores first take 3,300 lines, half of
+  // them written, and then give them up in every cycle that has a request credit.
+  task automatic test_fair_response();
+    logic [37:0] held[$];
+    logic [37:0] addr;
+    int core;
+    int sent;
+    int total;
+    longint worst;
+    bring_up_with_credits(CH_RSP, 1);
+    m.memory_latency = 5;
+    m.ack_latency = 2;
+    m.write_ack_latency = 5;
+    for (int n = 0; n < 3300; n++) begin
+      addr = m.line_at(n % 4, (n / 4) % 256, 2000 + n / 1024);
+      core = n % CORES;
+      m.write_policy[m.line_key(core, addr)] = n % 2;
+      while (m.req_q.size() >= 8) begin
+        @(posedge mesh_clk);
+      end
+      void'(m.must_issue(core, (n % 2 == 1) ? 1 : 0, addr));
+      held.push_back(addr);
+    end
+    wait_idle();
+    m.write_policy.delete();
+
+    m.credit_delay_max[CH_RSP] = 4;
+    load_with_bound(6000, FAIR_BOUND, 0, "Evict and WriteBack with one response-out credit", held, 1'b1, sent, worst);
+    total = sent;
+    held = held[sent:$];
+    m.owed_out_credit[CH_RSP]++;
+    load_with_bound(6000, FAIR_BOUND, 0, "Evict and WriteBack with two response-out credits", held, 1'b1, sent, worst);
+    total += sent;
+    wait_idle();
+    if (sent == held.size()) begin
+      m.fail($sformatf("bench: the %0d held lines ran out before the load's 12,000 cycles", total));
+    end
+    m.memory_latency = 128;
+    m.ack_latency = 4;
+    m.write_ack_latency = 32;
+    m.credit_delay_max[CH_RSP] = 0;
     finish_test();
   endtask
 
@@ -3284,6 +3760,12 @@ module ha_tb;
       "victims": test_victims();
       "writeback": test_writeback();
       "banks": test_banks();
+      "mbist_race": test_mbist_race();
+      "mbist_held": test_mbist_held();
+      "mbist_credits": test_mbist_credits();
+      "mbist_mask": test_mbist_mask();
+      "fair_data": test_fair_data();
+      "fair_response": test_fair_response();
       default: m.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

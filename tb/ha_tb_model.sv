@@ -21,6 +21,8 @@ package ha_tb_model_pkg;
     int owed_out_credit[3] = '{0, 0, 0};
     int slice_out_credit[3] = '{0, 0, 0};
     bit withhold_credit[3] = '{1'b0, 1'b0, 1'b0};
+    int credit_delay_max[3] = '{0, 0, 0};
+    longint credit_due[3][$];
     int stop_credits = 4;
     int out_flits[3] = '{0, 0, 0};
     int slice_credits_seen[3] = '{0, 0, 0};
@@ -643,6 +645,23 @@ package ha_tb_model_pkg;
         slice_out_credit[channel]--;
       end
       owed_out_credit[channel]++;
+      if (credit_delay_max[channel] > 0) begin
+        credit_due[channel].push_back(cycle + $urandom_range(credit_delay_max[channel]));
+      end
+    endfunction
+
+    // A credit of a taken flit goes back once its delay is over. Credits owed for any other reason
+    // have no due cycle and go at once.
+    function bit credit_ready(input int channel);
+      return credit_due[channel].size() < owed_out_credit[channel] || credit_due[channel][0] <= cycle;
+    endfunction
+
+    function void credit_back(input int channel);
+      owed_out_credit[channel]--;
+      slice_out_credit[channel]++;
+      if (credit_due[channel].size() > owed_out_credit[channel]) begin
+        credit_due[channel].pop_front();
+      end
     endfunction
 
     function void slice_credit(input int channel, ref int counter, input string name);
@@ -669,6 +688,7 @@ package ha_tb_model_pkg;
       for (int c = 0; c < 3; c++) begin
         owed_out_credit[c] = 0;
         slice_out_credit[c] = 0;
+        credit_due[c].delete();
       end
       req_q.delete();
       req_force_q.delete();
