@@ -69,13 +69,7 @@
       "+test=credits",
       "+test=victims",
       "+test=writeback",
-      "+test=banks",
-      "+test=mbist_race",
-      "+test=mbist_held",
-      "+test=mbist_credits",
-      "+test=mbist_mask",
-      "+test=fair_data",
-      "+test=fair_response"
+      "+test=banks"
     ],
     "timescale": "1ns/1ps"
   },

@@ -221,3 +221,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/filter_bank_init_reset_lost.patch"
 fails = "bench"
+
+# A write-mask bit of the line-buffer register files stuck active, which the BIST's masked writes must find
+[[fault]]
+patch = "tests/faults/line_buffer_mask_bit43.patch"
+fails = "bench:run/test=mbist"

@@ -2016,33 +2016,6 @@ module ha_tb;
     finish_test();
   endtask
 
-  // A bit of a line-buffer macro's write mask stuck active, forced on the wrapper's mask net while a
-  // run lasts. Only the masked writes that MBIST makes to the register files can find it.
-  task automatic test_mbist_mask();
-    int starts;
-    int ended;
-    bring_up();
-    starts = mbist_starts_written;
-    ended = mbist_runs_ended;
-    fork
-      run_mbist(32'h0, 8'h20, .enable_after(1'b0));
-      begin
-        wait (mbist_starts_written != starts || mbist_runs_ended != ended);
-        force ha_tb.dut.u_line_buffer.g_slice[5].u_rf.macro_wmask[43] = 1'b1;
-        wait (mbist_runs_ended != ended);
-        release ha_tb.dut.u_line_buffer.g_slice[5].u_rf.macro_wmask[43];
-      end
-    join
-    if (mbist_kept_fail !== 40'h20_0000_0000) begin
-      m.fail($sformatf("write-mask bit 43 of line-buffer slice 5 stuck active: MBIST fail bits %h, expected only bit 37 (BIST_FAIL_HI bit 5)",
-                       mbist_kept_fail));
-    end
-    reg_write(REG_CTRL, 32'h1);
-    wait_credits();
-    mixed_traffic(80, 8, 4);
-    finish_test();
-  endtask
-
   // Requests from the mesh stop in every cycle in which it holds a request credit, with the longest
   // wait from the pins to the answer held to `bound` cycles. Reads go to lines that no core holds,
   // tag `tag_base` upwards. With `held` set the requests are instead the Evict or WriteBack of each
@@ -3750,22 +3723,25 @@ module ha_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "mbist": test_mbist();
+      "mbist": begin
+        test_mbist();
+        test_mbist_race();
+        test_mbist_held();
+        test_mbist_credits();
+      end
       "reset_mesh": test_reset_mesh();
       "reset_fab": test_reset_fab();
       "reset_both": test_reset_both();
       "ecc": test_ecc();
       "races": test_races();
-      "credits": test_credits();
+      "credits": begin
+        test_credits();
+        test_fair_data();
+        test_fair_response();
+      end
       "victims": test_victims();
       "writeback": test_writeback();
       "banks": test_banks();
-      "mbist_race": test_mbist_race();
-      "mbist_held": test_mbist_held();
-      "mbist_credits": test_mbist_credits();
-      "mbist_mask": test_mbist_mask();
-      "fair_data": test_fair_data();
-      "fair_response": test_fair_response();
       default: m.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
