@@ -858,8 +858,8 @@ operation a cycle. It runs March C- over the 256 words of every filter macro
 r0 downwards), first with a solid background and then with a checkerboard,
 in which the 0 pattern is 0xAAAA... at even addresses and 0x5555... at odd
 ones. The line-buffer register files take the same operations while the
-address is below 64. While it is 64 or above in the two middle up elements
-of the solid background (r0 w1 and r1 w0), they test their bit-write mask
+address is below 64. While it is 64 or above in the elements r0 w1 upwards
+and r1 w0 upwards of the solid background, they test their bit-write mask
 instead. Each of the 64 rows then holds the element's written value P and
 takes six operations: a write of the inverse of P under the mask of the
 even bits, a read that expects the even bits inverted, a write of P under the

@@ -751,23 +751,24 @@ MBIST
 -----
 
 March C- has 10 operations per address, in six elements (w0, then up r0 w1,
-up r1 w0, down r0 w1, down r1 w0, and r0).
-On the 256-word macros that is 10 x 256 x 2 backgrounds = 5,120 cycles, and
-the 64-word register files finish within the same time. They are idle while
-the address is 64 or above, and in the two middle up elements of the solid
-background they use those 2 x 192 = 384 cycles to test their bit-write
-mask: six operations a row (masked write of the inverse, read, full write
-back, for the even and then the odd bits) over 64 rows is exactly 384. The
-functional write mask of a register file leaves out bytes that snoop data
-wrote, so a stuck mask bit would corrupt merged lines, and scan does not
-reach the macro's own bit-write circuit. The backgrounds are
-all zeros and a checkerboard (0xAAAA... at even addresses and 0x5555... at
-odd ones). All 40 macros run at once. The run adds an entry cycle that sets
-the select registers, a cycle for the last read's compare and an exit cycle
-that releases the selects, which gives the BIST_CYCLES figure of the
-interface document. The filter clear of 256 cycles that follows is not
-counted there, and even with it the run stays under 5,400 cycles, within the
-limit of 6,000.
+up r1 w0, down r0 w1, down r1 w0, and r0). On the 256-word macros that is 10
+x 256 x 2 backgrounds = 5,120 cycles, and the 64-word register files finish
+within the same time. The backgrounds are all zeros and a checkerboard
+(0xAAAA... at even addresses and 0x5555... at odd ones). All 40 macros run
+at once. The run adds an entry cycle that sets the select registers, a cycle
+for the last read's compare and an exit cycle that releases the selects,
+which gives the BIST_CYCLES figure of the interface document. The filter
+clear of 256 cycles that follows is not counted there, and even with it the
+run stays under 5,400 cycles, within the limit of 6,000.
+
+The register files are idle while the address is 64 or above. In the
+elements r0 w1 upwards and r1 w0 upwards of the solid background, they use
+those 192 x 2 = 384 cycles of each element to test their bit-write mask.
+Each row takes six operations (a write of the inverse under the even-bit
+mask, a read, a full write back, and the same for the odd bits), and 64
+rows take exactly 384. The functional write mask leaves out the bytes that
+snoop data wrote, so a mask bit stuck active would corrupt merged lines, and
+scan does not reach the macro's own bit-write circuit.
 
 Latency and throughput
 ----------------------
