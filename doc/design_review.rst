@@ -8,7 +8,8 @@ the fix now in the specification, and the model, bench run or layout run that
 covers it. DR-1 to DR-9 come from the review of the architecture. DR-10 was
 found while fixing the pipeline timing and DR-11 while writing the
 specification. R2-1 to R2-6 come from a second review of the plan, and PM-1
-from the protocol models. The model column names the Murphi model that checks
+from the protocol models. T-1 to T-5 were found after release 1.0 by tests
+at the ports against the interface document (runs table, record 010). The model column names the Murphi model that checks
 the fixed rule and, in parentheses, its known-bad variants of the rule, which
 fail there as expected (see the document Protocol models, section Known-bad
 rules). Bench runs are named by their ``+test`` argument. Every run named
@@ -206,3 +207,47 @@ row b1), and the layout figures come from the routed runs listed there.
      - messages (variant 8)
      - ``+test=victims`` with a dirty victim whose SnpData, MemWr and
        MemWrAck come before its SnpResp.
+   * - T-1
+     - A read reaches the pins in the cycle in which an MBIST start takes
+       effect. The start is allowed, and the read is launched a cycle later,
+       because the arbiter's filter ready is registered from the BIST's busy.
+       Its CompData carries BIST data.
+     - serious
+     - New requests and scrubs are held off from the run's first cycle, and a
+       start needs no scrub in the pipeline.
+     - none, the models leave out MBIST
+     - ``+test=mbist``, a read in each of 23 cycles around the start.
+   * - T-2
+     - A core holds a line modified, and software runs MBIST by the procedure.
+       The run and the clear after it drop the line from the filter, so the
+       next reader is served from memory and two cores can hold it writable.
+     - serious
+     - A start is refused once the filter has looked up a request since its
+       last clear, so MBIST runs after a mesh reset and before the first
+       request.
+     - none, the models leave out MBIST
+     - ``+test=mbist``, a line held across a refused start.
+   * - T-3
+     - A response or data flit to an idle entry during a run gets its credit
+       only after the filter clear. Four of them stop the channel for the run.
+     - medium
+     - Response-in and data-in credits are returned two cycles after the flit
+       at all times.
+     - none, the models leave out credits
+     - ``+test=mbist``, CompAck and MemData during a run.
+   * - T-4
+     - With one data-out or response-out credit and a request every cycle,
+       only tracker entries 0 to 2 send, and a read on a higher entry waits as
+       long as the load lasts.
+     - serious
+     - The data-out and response-out senders are picked round-robin.
+     - none, the models leave out credits
+     - ``+test=credits``, loads with one and two credits, bound 2,000 cycles.
+   * - T-5
+     - A register file's write-mask bit stuck active passes MBIST, since the
+       BIST wrote whole rows, and then corrupts merged lines.
+     - medium
+     - The BIST drives the mask and makes masked writes in the register
+       files' idle cycles.
+     - none
+     - Planted fault line_buffer_mask_bit43, caught by ``+test=mbist``.
