@@ -12,9 +12,10 @@ every layer over the whole die, so nothing of the chip's is routed over it.
 The ports, registers and message rules are in the interface document, and
 the sizes and budgets are derived in the specification.
 
-Figures below name the run that made them, as in the runs table: layouts r5
-and r9, the whole sign-off run w7 (on r9), the sign-off command's timing of
-r9 alone (f9, the same reports as w7) and bench b1. Slack, power and IR drop rest on the SRAMs'
+Figures below name the run that made them, as in the runs table: layouts r5,
+r9 and r11, the whole sign-off run w7 (on r9), the sign-off command's timing of
+r9 alone (f9, the same reports as w7), its runs of parts on r11 (f11, s11 and
+g2) and bench b1. Layout r11, with the RTL of record 010, is the current one. Slack, power and IR drop rest on the SRAMs'
 typical-only views and are estimates.
 
 Pins and edges
@@ -101,13 +102,14 @@ counts only once, less the amount by which the downstream tile's mean
 arrival is later than the upstream tile's. The flow repairs hold on every
 input port to 12 ps at FF on its own extraction (``INPUT_HOLD_MARGIN`` in
 the flow settings, against 5 ps on other paths), so that sign-off reads at
-least +6 ps on every input. The whole run w7 on layout r9 reads the link
-inputs at FF at +16.7 ps or more (``vl_sb_in[257]``), the mesh stop inputs
-at +16.5 ps and the scan inputs at +13.3 ps, where the whole run w6 on r5
+least +6 ps on every input. Sign-off on layout r11 (f11) reads the link
+inputs at FF at +20.0 ps or more (``vl_sb_in[64]``), the mesh stop inputs
+at +21.8 ps and the scan inputs at +30.4 ps, where the whole run w6 on r5
 read +3.5 ps on ``vl_nb_in[57]``. Every output of the block holds at least
-+50.8 ps (w7). The repair costs the link's west end some
-setup, where the pass-through flops are clocked early: ``vl_nb_in[7]`` is
-the block's worst setup path on r9, at +16.7 ps at SS.
++48.9 ps (f11). The repair costs the link's west end some setup, where the
+pass-through flops are clocked early: ``vl_nb_in[7]`` was the block's worst
+setup path on r9, at +16.7 ps at SS, and on r11 the link inputs keep
++37.9 ps or more, behind the R3 compare at +17.4 ps.
 
 Clocks
 ======
@@ -235,8 +237,8 @@ a request, so a later test needs the cores to give up their lines and a
 mesh reset first. The BIST registers, the start sequence, the macro index
 with instance names, the outcome of resets and traffic during a run and a
 worked example are in the interface document, section Memory BIST. The
-BIST mode's constraints time the run at speed, and the whole run w7 passed
-them at SS and FF (estimates).
+BIST mode's constraints time the run at speed, and the whole run w7 on r9
+and f11 on r11 passed them at SS and FF (estimates).
 
 Scan
 ====
@@ -280,10 +282,10 @@ section.
 Drops add between the levels of the hierarchy, so the chip's IR-drop limit
 is shared out. The block's share is 3% per rail, 18.9 mV of the 0.63 V at
 the slow corner, and the chip's grid above the feed points must fit into
-the rest. With the workload's power (253.5 mW, of which 218.5 mW in the
-macros) the block's own drop is 14.3 mV on VDD and 17.9 mV on VSS (whole
-run w7, estimates). The sign-off report gives these as 2.04% and 2.56% of
-its 0.70 V analysis supply, which are 2.3% and 2.8% of 0.63 V.
+the rest. With the workload's power (253.4 mW, of which 218.6 mW in the
+macros, f11) the block's own drop is 13.8 mV on VDD and 18.2 mV on VSS
+(s11 on r11, estimates). The sign-off report gives these as 1.97% and 2.60%
+of its 0.70 V analysis supply, which are 2.2% and 2.9% of 0.63 V.
 
 Hand-off views
 ==============
@@ -354,7 +356,7 @@ What the chip must time flat
 * The vertical link between abutted tiles, hold first, with each tile's
   netlist and SPEF at FF. Hold inside a block has read 4 to 6 ps worse in
   flat timing at a top than in the block alone. The link inputs keep at
-  least +16.7 ps at FF in the block's sign-off (w7), which covers that,
+  least +20.0 ps at FF in the block's sign-off (f11), which covers that,
   but the margin across an abutment also depends on the two tiles' clock
   arrivals (see Abutment and the link hold).
 * The block's parasitics as sign-off extracts them. The hand-off SPEF is

@@ -41,6 +41,10 @@ r10    routed      21       +19.5      0           +35.3/+12.3  0           0   
 w7     sign-off    21       +16.7      0           +35.6/+12.4  0           pass      61,609     `008 <008_way_selects_input_hold_and_r9.rst>`_
 g1     gatesim     21       n/a        n/a         n/a          n/a         n/a       n/a        `009 <009_release_run_and_mbist_bench.rst>`_
 w8     release     21       +16.7      0           +35.6/+12.4  0           pass      61,609     `009 <009_release_run_and_mbist_bench.rst>`_
+r11    routed      21       +17.9      0           +34.3/+11.9  0           0         see rec.   `010 <010_mbist_start_output_picks_and_r11.rst>`_
+f11    sign-off    21       +17.4      0           +32.7/+11.2  0           n/a       61,294     `010 <010_mbist_start_output_picks_and_r11.rst>`_
+g2     sign-off    21       n/a        n/a         n/a          n/a         n/a       61,294     `010 <010_mbist_start_output_picks_and_r11.rst>`_
+s11    sign-off    21       +17.4      0           +32.7/+11.2  0           pass      61,294     `010 <010_mbist_start_output_picks_and_r11.rst>`_
 =====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
 
 Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
@@ -64,7 +68,12 @@ enable tree repaired, r9 the layout whose hold repairs keep 20 ps of setup, and 
 cut resistances set before extraction, which gave r9's figures again. w7 is the whole run on r9,
 made from a clean checkout. g1 is the sign-off command's gatesim check alone on r9 with the bench
 after release 1.0, and w8 the release run (``--release``) on r9 rebuilt from a clean checkout of
-the tag v1.0.
+the tag v1.0. r11 is the layout of the RTL mends of record 010, built on the frozen floorplan. On
+r11, f11 is the sign-off command's size, placement, routing, power and slack checks with
+``--record``, g2 its lock, design, function and project groups with placement and ``--record``, and
+s11 its logic, layout, decks and timing groups. The three together cover every check, but none of
+them is a whole run.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
-written by ``signoff run ... --record``, last by the whole run on r9 (w7).
+written by ``signoff run ... --record``: the figures of the checks that f11 and g2 ran come from
+them (r11), and the timing-audit figures (exceptions and endpoints) from the whole run on r9 (w7).
