@@ -133,9 +133,9 @@ g2     lock, design, function and project groups,      all pass; bench 16 of 16,
 s11    logic, layout, decks and timing groups          16 pass (size, structure, crossings, equiv,
                                                        rtl, placement, grid, macros, power, ir, drc,
                                                        lvs, parasitics, corners, electrical, slack);
-                                                       frozen and antenna not applicable; routing,
-                                                       clocks, sdc, constrained and exceptions still
-                                                       running when this was written
+                                                       frozen and antenna not applicable; routing
+                                                       (passed in f11), clocks, sdc, constrained and
+                                                       exceptions without a result, see below
 =====  ==============================================  ================================================
 
 .. code-block:: text
@@ -152,6 +152,13 @@ pass-through's scan path. The inputs hold at FF at +20.0 ps or more on the link
 runs/signoff.csv. The timing-audit figures there (exceptions and endpoints) are still those of w7.
 Cell and macro area is 61,294 um2 by the placement check (14,478 of cells and 46,816 of macros).
 
+s11 was stopped unfinished. Its timing audit asks for each of the 3,807 ports' paths alone, before
+and after the exceptions. The func and shift audits ran side by side from 21:14 to about 23:25 UTC,
+and the mbist audit alone after them had reached port 1,961 of 3,807 after the exceptions at 01:04,
+slowing on the link ports, so it could not end before the session had to land. The clocks, sdc,
+constrained and exceptions checks therefore have no result on r11. The SDC files are those of r9,
+which passed them in w7 and w8.
+
 ``make views handoff_timing`` on r11 read each hand-off SDC with the netlist and SPEF in a fresh
 session and agreed with the flow's reports 12 of 12 within 0.0 ps. ``make ci`` from a clean clone
 with an empty HOME passed 14 of 14 checks in about 17 minutes.
@@ -161,7 +168,8 @@ Not run
 
 * No whole sign-off run and no release run on r11. A whole run takes about five hours, mostly the
   timing audit of the three modes, and only a whole run can give SIGNOFF PASS. The runs of parts
-  above cover every check once.
+  above hold every check once, but the clocks, sdc, constrained and exceptions checks of s11 did not
+  end (see above).
 * The read's life in the specification (CompData in cycle 136, entry free in 142) and the bound on a
   configuration copy in the interface (10 fab plus 15 mesh cycles) were read from the RTL, not
   measured by a run. The integration notes' credit-loop bound of 10 cycles at 21 entries is not
