@@ -118,16 +118,16 @@ Clocks
 clock       port           period    uncertainty  insertion, SS   insertion, FF
                                      setup/hold
 ==========  =============  ========  ===========  ==============  ==============
-mesh_clk    ``mesh_clk``   909 ps    25 / 8 ps    399.3 ps        245.2 ps
-fab_clk     ``fab_clk``    4.0 ns    120 / 8 ps   114.4 ps         73.2 ps
+mesh_clk    ``mesh_clk``   909 ps    25 / 8 ps    395.3 ps        243.5 ps
+fab_clk     ``fab_clk``    4.0 ns    120 / 8 ps   152.7 ps         98.3 ps
 shift       both ports     5.0 ns    150 / 8 ps   as above        as above
 ==========  =============  ========  ===========  ==============  ==============
 
 Insertion delay is the mean arrival of the rising edge at the block's
 registers, midway between early and late, with a BUFx2_ASAP7_75t_R driving
-the clock port (whole run w7). The ``mesh_clk`` tree starts at the die
-centre, fed from the west pin, and holds the port registers within 17.7 ps
-of its mean arrival (w7, 20.5 ps by the flow's own count in r9, against
+the clock port (s11 on layout r11). The ``mesh_clk`` tree starts at the die
+centre, fed from the west pin, and holds the port registers within 20.5 ps
+of its mean arrival (s11, 22.3 ps by the flow's own count in r11, against
 30 ps allowed). ``fab_clk`` has a small tree of its own at the east end.
 The Liberty views give the trees as clock tree path tables from the pin,
 without the driver, and the chip's tree balances the neighbouring tiles and

@@ -130,12 +130,14 @@ g2     lock, design, function and project groups,      all pass; bench 16 of 16,
        placement, with ``--record``                    and 99.39% branches, mutants 28 of 30 and 20 of
                                                        20 (survivors 17 and 20 as before), gatesim 24
                                                        of 24, faults 10 of 10, goals 4 of 4
-s11    logic, layout, decks and timing groups          16 pass (size, structure, crossings, equiv,
-                                                       rtl, placement, grid, macros, power, ir, drc,
-                                                       lvs, parasitics, corners, electrical, slack);
-                                                       frozen and antenna not applicable; routing
-                                                       (passed in f11), clocks, sdc, constrained and
-                                                       exceptions without a result, see below
+s11    logic, layout, decks and timing groups          all pass; size, structure, crossings, equiv,
+                                                       rtl, placement, grid, macros, routing, power,
+                                                       ir, drc, lvs, parasitics, corners, electrical,
+                                                       slack, clocks, sdc, constrained, exceptions
+                                                       (21); frozen and antenna not applicable; port
+                                                       registers within 20.5 ps of the mean arrival,
+                                                       mesh_clk insertion 395.3 ps at SS and 243.5 ps
+                                                       at FF
 =====  ==============================================  ================================================
 
 .. code-block:: text
@@ -149,15 +151,17 @@ The worst setup path is now the R3 compare in bank 0 (tag macro 3 read data to `
 pass-through's scan path. The inputs hold at FF at +20.0 ps or more on the link
 (``vl_sb_in[64]``), +21.8 ps on the mesh stop and +30.4 ps on the scan inputs, and IR drop reads
 1.97% on VDD and 2.60% on VSS of the 0.70 V analysis supply. The record figures of f11 and g2 are in
-runs/signoff.csv. The timing-audit figures there (exceptions and endpoints) are still those of w7.
+runs/signoff.csv. The timing-audit figures there (exceptions and endpoints) are still those of w7; s11 read 93,656
+timed endpoints (w7: 92,616) and the same 17 exceptions over 868 endpoints.
 Cell and macro area is 61,294 um2 by the placement check (14,478 of cells and 46,816 of macros).
 
-s11 was stopped unfinished. Its timing audit asks for each of the 3,807 ports' paths alone, before
-and after the exceptions. The func and shift audits ran side by side from 21:14 to about 23:25 UTC,
-and the mbist audit alone after them had reached port 1,961 of 3,807 after the exceptions at 01:04,
-slowing on the link ports, so it could not end before the session had to land. The clocks, sdc,
-constrained and exceptions checks therefore have no result on r11. The SDC files are those of r9,
-which passed them in w7 and w8.
+s11 ran from 20:42 to its end with the verdict below. Its timing audit asks for each of the 3,807
+ports' paths alone, before and after the exceptions: the func and shift audits ran side by side from
+21:14 to about 23:25 UTC, and the mbist audit alone after them.
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL bucheon_ha (not signed off): 21 passed; not applicable: frozen, antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
 ``make views handoff_timing`` on r11 read each hand-off SDC with the netlist and SPEF in a fresh
 session and agreed with the flow's reports 12 of 12 within 0.0 ps. ``make ci`` from a clean clone
@@ -168,8 +172,7 @@ Not run
 
 * No whole sign-off run and no release run on r11. A whole run takes about five hours, mostly the
   timing audit of the three modes, and only a whole run can give SIGNOFF PASS. The runs of parts
-  above hold every check once, but the clocks, sdc, constrained and exceptions checks of s11 did not
-  end (see above).
+  above hold every check once, and every one passed.
 * The read's life in the specification (CompData in cycle 136, entry free in 142) and the bound on a
   configuration copy in the interface (10 fab plus 15 mesh cycles) were read from the RTL, not
   measured by a run. The integration notes' credit-loop bound of 10 cycles at 21 entries is not
