@@ -131,7 +131,7 @@ little from run to run on 4 threads.
    victim choice ignores held ways (messages 7)         one transaction per line                          244
    BI frees at MemWrAck alone (messages 8)              BI home ID reused while a message is in flight    3,603
    port rule c-1 only (pipeline 1)                      read and write on the macros in one cycle         1,033
-   MemRd with a lookup replayed in R1 (pipeline 2)      fill uses MemData older than the write-back    2,005,129
+   MemRd with a lookup replayed in R1 (pipeline 2)      fill uses MemData older than the write-back       2,005,129
    CAM sees a result two cycles late (pipeline 3)       victim line has a live transaction                64,946
    no set-busy replay (pipeline 4)                      victim line has a live transaction                3,838
    ===================================================  ================================================  =========
