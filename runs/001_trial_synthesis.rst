@@ -1,6 +1,6 @@
-===================================
+====================================
 001: trial synthesis and entry count
-===================================
+====================================
 
 The first synthesis of the whole RTL, at the planned 64 tracker entries, gave 134,726 cells and 18,275
 registers (commit 3185908, slow corner, LVT and RVT, registers kept one for one with the RTL). That is

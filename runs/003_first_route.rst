@@ -1,6 +1,6 @@
-==================================
+====================================
 003: first routed design, 21 entries
-==================================
+====================================
 
 The 21-entry netlist (about 102,000 cells after scan swap, repair and the clock tree, 11,456 scan
 flops) went through clock tree, global and detailed routing and the GDS merge on 8 threads in about
