@@ -226,11 +226,14 @@ Credits
 
 Each channel is credited by its receiver. The slice owes the mesh stop 4
 request, 4 response-in and 4 data-in credits after a mesh reset. It returns
-them one per cycle on each channel once its filter is clear, which takes
-about 260 cycles after the reset ends. Request credits are returned only
-while ``CTRL.ENABLE`` is 1 in the mesh domain, so with the reset
-configuration none are returned until software sets ENABLE. Request credits
-that fall due while ENABLE is 0 are kept and returned once it is 1 again.
+them one per cycle on each channel once its filter is clear. Counting the
+first ``mesh_clk`` edge after ``mesh_rst_n`` rises as edge 1, the mesh domain
+leaves reset at edge 2, and the first response-in and data-in credits are
+driven from edge 260, so the mesh stop samples them at edge 261. Request
+credits are returned only while ``CTRL.ENABLE`` is 1 in the mesh domain, so
+with the reset configuration none are returned until software sets ENABLE.
+Request credits that fall due while ENABLE is 0 are kept and returned once
+it is 1 again.
 
 After that the slice returns
 

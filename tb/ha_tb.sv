@@ -147,6 +147,7 @@ module ha_tb;
   string test_name = "workload";
   int seed = 1;
   int requests_wanted = 3000;
+  int workload_credit_loop = 10;
   longint fab_cycle = 0;
   bit finished = 1'b0;
 
@@ -158,6 +159,13 @@ module ha_tb;
   // Outputs are judged once a mesh reset has acted
   int mesh_reset_edges = 0;
   bit outputs_armed = 1'b0;
+
+  // Mesh edges since mesh_rst_n rose, the first counted as edge 1, until the first response-in or
+  // data-in credit
+  localparam int FIRST_CREDIT_EDGE = 261;
+  int release_edge = 0;
+  bit release_watch = 1'b0;
+  int releases_checked = 0;
 
   ha_tb_model m = new();
 
@@ -275,6 +283,26 @@ module ha_tb;
       mesh_reset_edges = 0;
     end
 
+    // First credits after a mesh reset
+    if (!mesh_rst_n) begin
+      if (release_watch && release_edge > FIRST_CREDIT_EDGE) begin
+        m.fail($sformatf("no response-in or data-in credit by mesh edge %0d after mesh_rst_n rose, expected at edge %0d",
+                         release_edge, FIRST_CREDIT_EDGE));
+      end
+      release_edge = 0;
+      release_watch = 1'b1;
+    end else if (release_watch) begin
+      release_edge++;
+      if (ms_rsp_in_credit === 1'b1 || ms_dat_in_credit === 1'b1) begin
+        if (release_edge != FIRST_CREDIT_EDGE) begin
+          m.fail($sformatf("first credit after the mesh reset sampled at mesh edge %0d after mesh_rst_n rose (response-in %b, data-in %b), expected at edge %0d",
+                           release_edge, ms_rsp_in_credit, ms_dat_in_credit, FIRST_CREDIT_EDGE));
+        end
+        releases_checked++;
+        release_watch = 1'b0;
+      end
+    end
+
     ms_req_valid <= 1'b0;
     ms_rsp_in_valid <= 1'b0;
     ms_dat_in_valid <= 1'b0;
@@ -346,12 +374,12 @@ module ha_tb;
       end
 
       // Responses and data
-      if (m.rsp_credits > 0) begin
+      if (m.rsp_credits > 0 && m.response_credit_ready()) begin
         index = m.pick_due(m.cycle, m.rsp_q);
         if (index >= 0) begin
           ms_rsp_in_valid <= 1'b1;
           ms_rsp_in_flit <= m.rsp_q[index].flit[47:0];
-          m.rsp_credits--;
+          m.use_response_credit();
           m.delivered(m.rsp_q[index]);
           m.rsp_q.delete(index);
         end
@@ -520,16 +548,21 @@ module ha_tb;
     if (stop_offset < 0) begin
       @(posedge mesh_clk);
       m.stop_in_reset = 1'b0;
-      mesh_cycles(-stop_offset);
-      #($urandom_range(800) * 0.001);
-      mesh_rst_n = 1'b1;
+      mesh_cycles(-stop_offset - 1);
+      raise_mesh_reset();
     end else begin
-      #($urandom_range(800) * 0.001);
-      mesh_rst_n = 1'b1;
+      raise_mesh_reset();
       mesh_cycles(stop_offset);
       @(posedge mesh_clk);
       m.stop_in_reset = 1'b0;
     end
+  endtask
+
+  // The pin rises at least 0.1 ns away from every mesh edge, so that the edges after it can be counted
+  task automatic raise_mesh_reset();
+    @(posedge mesh_clk);
+    #(0.1 + $urandom_range(int'((mesh_period_ns - 0.25) * 1000.0)) * 0.001);
+    mesh_rst_n = 1'b1;
   endtask
 
   // The pin falls between clock edges, as an asynchronous reset may, and never races an edge here
@@ -857,6 +890,11 @@ module ha_tb;
     m.memory_latency = 128;
     m.info($sformatf("filter filled, %0d lines held", m.lines.num()));
 
+    // Slow mesh stop for the measured reads
+    m.credit_loop[CH_SNP] = workload_credit_loop;
+    m.response_credit_loop = workload_credit_loop;
+    m.info($sformatf("mesh stop's part of the snoop and response-in credit loops: %0d cycles", workload_credit_loop));
+
     m.measure_start = -1;
     m.measured_done = 0;
     m.bi_active_peak = 0;
@@ -865,6 +903,8 @@ module ha_tb;
     snoops_before = m.snoops_seen;
     read_traffic(requests_wanted, 64, 256, 30, 1'b1, 8);
     wait_idle(40000);
+    m.credit_loop[CH_SNP] = 1;
+    m.response_credit_loop = 1;
     window = m.last_completion_cycle - m.measure_start + 1;
     $display("FIGURE workload_requests %0d", m.measured_done);
     $display("FIGURE workload_cycles %0d", window);
@@ -3601,6 +3641,7 @@ module ha_tb;
     m.memory_latency = 128;
     mixed_traffic(200, 16, 8, 8);
     finish_test();
+    m.info($sformatf("first credits timed after %0d mesh resets", releases_checked));
   endtask
 
   task automatic test_reset_fab();
@@ -3708,6 +3749,7 @@ module ha_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("requests=%d", requests_wanted));
+    void'($value$plusargs("credit_loop=%d", workload_credit_loop));
     void'($urandom(seed));
     for (int c = 0; c < CORES; c++) begin
       m.next_txn[c] = 0;

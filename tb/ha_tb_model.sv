@@ -22,7 +22,10 @@ package ha_tb_model_pkg;
     int slice_out_credit[3] = '{0, 0, 0};
     bit withhold_credit[3] = '{1'b0, 1'b0, 1'b0};
     int credit_delay_max[3] = '{0, 0, 0};
+    int credit_loop[3] = '{1, 1, 1};
     longint credit_due[3][$];
+    int response_credit_loop = 1;
+    longint response_credit_due[$];
     int stop_credits = 4;
     int out_flits[3] = '{0, 0, 0};
     int slice_credits_seen[3] = '{0, 0, 0};
@@ -637,7 +640,10 @@ package ha_tb_model_pkg;
       return -1;
     endfunction
 
+    // The simulator loses entries when a queue method is called on one queue of an array of queues, so
+    // credit_due is changed through a copy.
     function void out_flit(input int channel, input string name);
+      longint due[$];
       out_flits[channel]++;
       if (slice_out_credit[channel] <= 0) begin
         fail($sformatf("%s flit sent without a credit", name));
@@ -645,9 +651,13 @@ package ha_tb_model_pkg;
         slice_out_credit[channel]--;
       end
       owed_out_credit[channel]++;
+      due = credit_due[channel];
       if (credit_delay_max[channel] > 0) begin
-        credit_due[channel].push_back(cycle + $urandom_range(credit_delay_max[channel]));
+        due.push_back(cycle + $urandom_range(credit_delay_max[channel]));
+      end else if (credit_loop[channel] > 1) begin
+        due.push_back(cycle + credit_loop[channel] - 1);
       end
+      credit_due[channel] = due;
     endfunction
 
     // A credit of a taken flit goes back once its delay is over. Credits owed for any other reason
@@ -657,16 +667,32 @@ package ha_tb_model_pkg;
     endfunction
 
     function void credit_back(input int channel);
+      longint due[$];
       owed_out_credit[channel]--;
       slice_out_credit[channel]++;
-      if (credit_due[channel].size() > owed_out_credit[channel]) begin
-        credit_due[channel].pop_front();
+      due = credit_due[channel];
+      if (due.size() > owed_out_credit[channel]) begin
+        void'(due.pop_front());
       end
+      credit_due[channel] = due;
+    endfunction
+
+    // A response-in credit that was on the pins in cycle c may carry a flit from cycle c + response_credit_loop
+    function bit response_credit_ready();
+      return response_credit_due.size() > 0 && response_credit_due[0] <= cycle;
+    endfunction
+
+    function void use_response_credit();
+      rsp_credits--;
+      void'(response_credit_due.pop_front());
     endfunction
 
     function void slice_credit(input int channel, ref int counter, input string name);
       slice_credits_seen[channel]++;
       counter++;
+      if (channel == 1) begin
+        response_credit_due.push_back(cycle + response_credit_loop - 1);
+      end
       if (counter > 4) begin
         fail($sformatf("slice returned a fifth %s credit", name));
       end
@@ -690,6 +716,7 @@ package ha_tb_model_pkg;
         slice_out_credit[c] = 0;
         credit_due[c].delete();
       end
+      response_credit_due.delete();
       req_q.delete();
       req_force_q.delete();
       rsp_q.delete();
