@@ -38,6 +38,7 @@ package ha_tb_model_pkg;
     // Memory model
     logic [511:0] memory[logic [37:0]];
     int unacked_writes[logic [37:0]];
+    int unacked_own_writes[logic [44:0]];
     int memory_latency = 128;
     int write_ack_latency = 32;
     int memory_latency_override[logic [37:0]];
@@ -371,7 +372,8 @@ package ha_tb_model_pkg;
           if (flit.home[6]) begin
             fail($sformatf("MemRd from back-invalidation home ID %0d", flit.home));
           end
-          if (unacked_writes.exists(flit.addr) && unacked_writes[flit.addr] > 0) begin
+          // A read's MemRd may follow its own MemWr
+          if (unacked_writes.exists(flit.addr) && unacked_writes[flit.addr] > own_unacked(flit.home, flit.addr)) begin
             fail($sformatf("MemRd of line %h overtakes a MemWr of the line that memory has not acknowledged", flit.addr));
           end
           memrd_count++;
@@ -605,6 +607,7 @@ package ha_tb_model_pkg;
           end
           memory[addr] = flit.data;
           unacked_writes[addr] = unacked_writes.exists(addr) ? unacked_writes[addr] + 1 : 1;
+          unacked_own_writes[{7'(flit.home), addr}] = own_unacked(flit.home, addr) + 1;
           send_response(MSG_MEM_WR_ACK, RSPI_MEM_WR_ACK, int'(mem_node), int'(flit.home), 1'b0, addr,
                         pin + write_ack_latency);
         end
@@ -612,6 +615,10 @@ package ha_tb_model_pkg;
           fail($sformatf("data-out opcode %0d is reserved", flit.opcode));
         end
       endcase
+    endfunction
+
+    function int own_unacked(input int home, input logic [37:0] addr);
+      return unacked_own_writes.exists({7'(home), addr}) ? unacked_own_writes[{7'(home), addr}] : 0;
     endfunction
 
     // A flit leaves the mesh stop
@@ -622,6 +629,7 @@ package ha_tb_model_pkg;
       home_paid(entry.home, entry.kind == MSG_SNP_RESP || entry.kind == MSG_SNP_DATA);
       if (entry.kind == MSG_MEM_WR_ACK) begin
         unacked_writes[entry.addr]--;
+        unacked_own_writes[{7'(entry.home), entry.addr}] = own_unacked(entry.home, entry.addr) - 1;
       end
       if (entry.kind == MSG_MEM_DATA) begin
         memrd_outstanding--;
@@ -724,6 +732,7 @@ package ha_tb_model_pkg;
       memory_held_q.delete();
       memrd_outstanding = 0;
       unacked_writes.delete();
+      unacked_own_writes.delete();
       lines.delete();
       pending.delete();
       pending_by_line.delete();
