@@ -625,16 +625,16 @@ Victims
 -------
 
 A read that misses takes an invalid way of its set if one is free, otherwise
-a pseudo-random valid way. Which way is taken is free, and the testbench
-must not predict it. A valid victim gets a back-invalidation entry, which
-sends SnpInv under its own home ID to every core of the victim's record
-(every core of each set bit for a coarse vector). For an exclusive victim it
-first reserves a data-out credit and sends the SnpInv only once it holds
-one. Dirty victim data is forwarded as MemWr two cycles after its SnpData
-was on the pins. The entry frees only when every SnpResp it expects is in
-and, if a SnpResp announced data, the MemWrAck of that MemWr is in. The
-SnpData, and so the MemWr and its MemWrAck, may all come before the
-SnpResp that announces the data.
+a pseudo-random valid way, by the victim rule of the specification. Nothing
+outside the slice may depend on which way is taken. A valid victim gets a
+back-invalidation entry, which sends SnpInv under its own home ID to every
+core of the victim's record (every core of each set bit for a coarse
+vector). For an exclusive victim it first reserves a data-out credit and
+sends the SnpInv only once it holds one. Dirty victim data is forwarded as
+MemWr two cycles after its SnpData was on the pins. The entry frees only
+when every SnpResp it expects is in and, if a SnpResp announced data, the
+MemWrAck of that MemWr is in. The SnpData, and so the MemWr and its
+MemWrAck, may all come before the SnpResp that announces the data.
 
 The filter already holds the new line when the back-invalidation starts.
 A request for the victim line that arrives while the entry is active waits

@@ -846,6 +846,7 @@ module ha_tb;
     if (m.tracker_entries < 16 || m.tracker_entries > 64) begin
       m.fail($sformatf("slice holds %0d reads at once, TRACKER_ENTRIES must be 16 to 64", m.tracker_entries));
     end
+    check_tracker_homes();
     m.memory_hold = 1'b0;
     foreach (m.memory_held_q[i]) begin
       m.dat_q.push_back(m.memory_held_q[i]);
@@ -2558,6 +2559,8 @@ module ha_tb;
     end
     reg_write(REG_ECC_CORR, 32'h0);
 
+    ecc_every_tag_bit();
+
     mixed_traffic(300, 6, 8, 8, 2, 40);
     finish_test();
   endtask
@@ -2892,6 +2895,7 @@ module ha_tb;
     int holes[4] = '{13, 4, 9, 17};
     longint bi_before;
     bring_up();
+    victim_rule();
 
     // DR-2 and held ways: one set full of live transactions, then a miss in it. No live line may
     // get a back-invalidation before its CompAck. Four slower reads take the lowest tracker entries
@@ -3109,6 +3113,370 @@ module ha_tb;
     finish_test();
   endtask
 
+  // Tracker home IDs on the output channels, and the last cycle of mesh reset
+  localparam int TRACKER_HOMES = 21;
+  bit tracker_home_seen[64];
+  longint mesh_reset_last_cycle = 0;
+
+  function automatic void note_home(input logic [6:0] home, input string channel);
+    if (home[6]) begin
+      return;
+    end
+    if (int'(home) >= TRACKER_HOMES) begin
+      m.fail($sformatf("%s flit carries tracker home ID %0d, tracker home IDs are 0 to %0d", channel, home,
+                       TRACKER_HOMES - 1));
+    end
+    tracker_home_seen[home[5:0]] = 1'b1;
+  endfunction
+
+  always @(posedge mesh_clk) begin
+    snp_flit_t snoop;
+    rsp_out_flit_t response;
+    dat_out_flit_t data;
+    if (!mesh_rst_n) begin
+      mesh_reset_last_cycle = m.cycle;
+    end
+    if (!m.stop_in_reset && outputs_armed) begin
+      snoop = ms_snp_flit;
+      response = ms_rsp_out_flit;
+      data = ms_dat_out_flit;
+      if (ms_snp_valid === 1'b1) begin
+        note_home(snoop.home, "snoop channel");
+      end
+      if (ms_rsp_out_valid === 1'b1) begin
+        note_home(response.home, "response-out");
+      end
+      if (ms_dat_out_valid === 1'b1) begin
+        note_home(data.home, "data-out");
+      end
+    end
+  end
+
+  function automatic string unused_homes();
+    string missing;
+    missing = "";
+    for (int h = 0; h < TRACKER_HOMES; h++) begin
+      if (!tracker_home_seen[h]) begin
+        missing = {missing, $sformatf(" %0d", h)};
+      end
+    end
+    return missing;
+  endfunction
+
+  // Called while the slice holds all the reads it can take, one in every tracker entry
+  task automatic check_tracker_homes();
+    string missing;
+    if (m.tracker_entries != TRACKER_HOMES) begin
+      m.fail($sformatf("slice holds %0d reads at once, TRACKER_ENTRIES is %0d", m.tracker_entries, TRACKER_HOMES));
+    end
+    missing = unused_homes();
+    if (missing != "") begin
+      m.fail({"reads held at once left tracker home IDs unused:", missing});
+    end
+    fork
+      watch_workload_homes();
+    join_none
+  endtask
+
+  // Every tracker entry takes part in the sustained reads
+  task automatic watch_workload_homes();
+    string missing;
+    while (m.measure_start < 0) begin
+      @(posedge mesh_clk);
+    end
+    foreach (tracker_home_seen[h]) begin
+      tracker_home_seen[h] = 1'b0;
+    end
+    while (m.measured_done < requests_wanted) begin
+      @(posedge mesh_clk);
+    end
+    missing = unused_homes();
+    if (missing != "") begin
+      m.fail({"sustained reads left tracker home IDs unused:", missing});
+    end else begin
+      m.info($sformatf("sustained reads used all %0d tracker home IDs", TRACKER_HOMES));
+    end
+  endtask
+
+  // Single tag errors at every bit of the tag word, in each way slot of a quad, in every bank. Bank b
+  // uses quad b, and sets 200 to 231 hold owned lines in ways 0 to 4b + 3. Round j flips bit k of way
+  // 4b + j in set 200 + k, and a RdUnique of that way's line must snoop its owner, with one correction
+  // counted per set. Reads of one bank go 24 cycles apart. A lookup that reached the bank during
+  // another set's correction would be relaunched as a corrected replay, which is no set correction and
+  // counts nothing.
+  function automatic logic [37:0] ecc_line(input int bank, input int set_offset, input int way);
+    logic [31:0] scattered;
+    scattered = mix32(32'(bank * 512 + set_offset * 16 + way));
+    return m.line_at(bank, 200 + set_offset, {scattered[21:4], 4'(way)});
+  endfunction
+
+  task automatic ecc_every_tag_bit();
+    logic [37:0] addr;
+    logic [63:0] owners[128];
+    int owner;
+    m.memory_latency = 20;
+
+    // Ways filled in order
+    for (int way = 0; way < 16; way++) begin
+      for (int set_offset = 0; set_offset < 32; set_offset++) begin
+        for (int bank = way / 4; bank < 4; bank++) begin
+          while (m.req_q.size() >= 8) begin
+            @(posedge mesh_clk);
+          end
+          void'(m.must_issue((set_offset + 8 * way + 16 * bank) % CORES, 1, ecc_line(bank, set_offset, way)));
+        end
+      end
+      wait_idle();
+    end
+
+    for (int way = 0; way < 4; way++) begin
+      // One flip a set
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          plant_flip(bank, $sformatf("u_bank%0d.g_quad[%0d].u_tag", bank, bank), 200 + bit_index,
+                     128'h1 << (32 * way + bit_index));
+        end
+        mesh_cycles(2);
+      end
+      clear_all();
+
+      // Lookups of the flipped ways
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          addr = ecc_line(bank, bit_index, 4 * bank + way);
+          owner = m.get_line(addr).owner;
+          owners[bank * 32 + bit_index] = m.get_line(addr).holders;
+          m.snooped_cores.delete(addr);
+          void'(m.must_issue((owner + 17 + bank) % CORES, 1, addr, 24 * bit_index + 6 * bank));
+        end
+      end
+      wait_idle();
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          expect_snooped(ecc_line(bank, bit_index, 4 * bank + way), owners[bank * 32 + bit_index],
+                         $sformatf("RdUnique of way %0d in bank %0d after tag bit %0d flipped", 4 * bank + way, bank,
+                                   bit_index));
+        end
+      end
+      reg_expect(REG_ECC_CORR, 32'hffff, 32'd128, $sformatf("single errors in way slot %0d of 128 sets", way));
+      reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, $sformatf("single errors in way slot %0d of 128 sets", way));
+      reg_write(REG_ECC_CORR, 32'h0);
+    end
+    m.memory_latency = 128;
+  endtask
+
+  // Victim choice after a reset. Set 240 of every bank is filled in way order, then each miss finds
+  // all 16 ways valid and none held, so its victim is the LFSR's start way. The LFSR shifts in every
+  // cycle from the reset, but the documents leave open the cycle of the launch in which it is read and
+  // the direction in which it shifts. The victims of a bank must therefore fit one of the four shift
+  // forms of the polynomial, from the reset value shifted once a cycle to within 16 cycles of the first
+  // launch.
+  function automatic logic [15:0] lfsr_step(input int form, input logic [15:0] state);
+    case (form)
+      0: return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+      1: return {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
+      2: return (state >> 1) ^ (state[0] ? 16'hB400 : 16'h0);
+      default: return (state << 1) ^ (state[15] ? 16'h6801 : 16'h0);
+    endcase
+  endfunction
+
+  // Shifts from the reset value to the first launch that explain every victim, or -1. Offsets are
+  // counted from the first launch.
+  function automatic int lfsr_offset(input int form, input logic [15:0] seed, input int earliest, input int latest,
+                                     input int offsets[$], input int ways[$]);
+    logic [3:0] low[];
+    logic [15:0] state;
+    int length;
+    int index;
+    bit fits;
+    length = latest + offsets[offsets.size() - 1] + 1;
+    low = new[length];
+    state = seed;
+    for (int i = 0; i < length; i++) begin
+      low[i] = state[3:0];
+      state = lfsr_step(form, state);
+    end
+    for (int shift = (earliest > 0) ? earliest : 0; shift <= latest; shift++) begin
+      fits = 1'b1;
+      for (int i = 0; i < ways.size(); i++) begin
+        index = shift + offsets[i];
+        if (fits && low[index] != 4'(ways[i])) begin
+          fits = 1'b0;
+        end
+      end
+      if (fits) begin
+        return shift;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string number_list(input int values[$]);
+    string text;
+    text = "";
+    foreach (values[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", values[i])};
+    end
+    return text;
+  endfunction
+
+  task automatic victim_rule();
+    int misses = 8;
+    logic [37:0] way_line[4][16];
+    logic [37:0] addr;
+    longint launches[4][$];
+    int ways[4][$];
+    int found;
+    int shift;
+    int offsets[$];
+    int bank_ways[$];
+    string forms;
+    m.memory_latency = 20;
+
+    // Ways 0 to 15 in order
+    for (int way = 0; way < 16; way++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        way_line[bank][way] = m.line_at(bank, 240, way + 1);
+        void'(m.must_issue((way + 16 * bank) % CORES, 0, way_line[bank][way]));
+      end
+      wait_idle();
+    end
+
+    // One miss in each bank, 12 cycles apart so that no MemRd waits for the snoop channel
+    for (int miss = 0; miss < misses; miss++) begin
+      m.bi_snooped.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        void'(m.must_issue(40 + miss, 0, m.line_at(bank, 240, 17 + 4 * miss + bank), 12 * bank));
+      end
+      wait_idle();
+      for (int bank = 0; bank < 4; bank++) begin
+        addr = m.line_at(bank, 240, 17 + 4 * miss + bank);
+        found = -1;
+        for (int way = 0; way < 16; way++) begin
+          if (m.bi_snooped.exists(way_line[bank][way])) begin
+            if (found >= 0) begin
+              m.fail($sformatf("miss %0d in bank %0d set 240 back-invalidated ways %0d and %0d", miss, bank, found, way));
+            end
+            found = way;
+          end
+        end
+        if (found < 0) begin
+          m.fail($sformatf("miss %0d in bank %0d set 240, which is full, back-invalidated none of its lines", miss, bank));
+        end else begin
+          way_line[bank][found] = addr;
+          ways[bank].push_back(found);
+          launches[bank].push_back(m.memrd_cycle[addr] - 2);
+        end
+      end
+    end
+
+    // One shift form and start state for each bank
+    for (int bank = 0; bank < 4; bank++) begin
+      if (ways[bank].size() != misses) begin
+        continue;
+      end
+      offsets.delete();
+      bank_ways.delete();
+      foreach (ways[bank][i]) begin
+        offsets.push_back(int'(launches[bank][i] - launches[bank][0]));
+        bank_ways.push_back(ways[bank][i]);
+      end
+      forms = "";
+      for (int form = 0; form < 4; form++) begin
+        shift = lfsr_offset(form, 16'(bank + 1), int'(launches[bank][0] - mesh_reset_last_cycle) - 16,
+                            int'(launches[bank][0] - mesh_reset_last_cycle) + 16, offsets, bank_ways);
+        if (shift >= 0) begin
+          forms = {forms, $sformatf(" form %0d after %0d shifts", form, shift)};
+        end
+      end
+      if (forms == "") begin
+        m.fail($sformatf("bank %0d: victim ways %0s, launched %0s cycles after the first, fit no LFSR sequence from reset value %0d",
+                         bank, number_list(bank_ways), number_list(offsets), bank + 1));
+      end else begin
+        m.info($sformatf("bank %0d: victim ways %0s at cycles %0s from the first launch, %0d cycles after reset, fit%0s",
+                         bank, number_list(bank_ways), number_list(offsets), launches[bank][0] - mesh_reset_last_cycle,
+                         forms));
+      end
+    end
+    m.memory_latency = 128;
+  endtask
+
+  // Sharer pointers after Evicts. Two to four cores share a line, one or two of them evict, and a
+  // RdUnique from another core must snoop exactly the cores left. Each pointer position evicts first in
+  // turn, in every bank, and each line sits alone in its set.
+  function automatic int packing_core(input int bank, input int count, input int position);
+    int pool[5] = '{2, 3, 7, 42, 61};
+    return pool[(position + bank + count) % 5];
+  endfunction
+
+  task automatic pointer_packing();
+    int requesters[4] = '{21, 52, 12, 37};
+    logic [37:0] lines[$];
+    int banks[$];
+    int counts[$];
+    int firsts[$];
+    int evicts[$];
+    logic [63:0] left;
+    int set_offset;
+    m.memory_latency = 20;
+    for (int bank = 0; bank < 4; bank++) begin
+      set_offset = 0;
+      for (int count = 2; count <= 4; count++) begin
+        for (int first = 0; first < count; first++) begin
+          for (int evict = 1; evict <= 2; evict++) begin
+            lines.push_back(m.line_at(bank, 60 + set_offset, 22'h2a5 + set_offset));
+            banks.push_back(bank);
+            counts.push_back(count);
+            firsts.push_back(first);
+            evicts.push_back(evict);
+            set_offset++;
+          end
+        end
+      end
+    end
+
+    // Sharers join in pointer order
+    for (int position = 0; position < 4; position++) begin
+      foreach (lines[c]) begin
+        if (position < counts[c]) begin
+          void'(m.must_issue(packing_core(banks[c], counts[c], position), 0, lines[c]));
+        end
+      end
+      wait_idle();
+    end
+
+    // First Evict, then the next pointer's
+    foreach (lines[c]) begin
+      void'(m.must_issue(packing_core(banks[c], counts[c], firsts[c]), 4, lines[c]));
+    end
+    wait_idle();
+    foreach (lines[c]) begin
+      if (evicts[c] == 2) begin
+        void'(m.must_issue(packing_core(banks[c], counts[c], (firsts[c] + 1) % counts[c]), 4, lines[c]));
+      end
+    end
+    wait_idle();
+
+    // RdUnique from a core that never held the line
+    foreach (lines[c]) begin
+      m.snooped_cores.delete(lines[c]);
+      void'(m.must_issue(requesters[banks[c]], 1, lines[c]));
+    end
+    wait_idle();
+    foreach (lines[c]) begin
+      left = '0;
+      for (int position = 0; position < counts[c]; position++) begin
+        left[packing_core(banks[c], counts[c], position)] = 1'b1;
+      end
+      for (int evict = 0; evict < evicts[c]; evict++) begin
+        left[packing_core(banks[c], counts[c], (firsts[c] + evict) % counts[c])] = 1'b0;
+      end
+      expect_snooped(lines[c], left, $sformatf("RdUnique in bank %0d after %0d of %0d sharers evicted from pointer %0d on",
+                                               banks[c], evicts[c], counts[c], firsts[c]));
+    end
+    m.memory_latency = 128;
+  endtask
+
   task automatic test_writeback();
     logic [37:0] addr;
     int stable;
@@ -3316,6 +3684,8 @@ module ha_tb;
       end
       m.info($sformatf("second of two back-to-back STATUS reads took %0d wait states", u_ahb.last_wait_states));
     end
+
+    pointer_packing();
 
     mixed_traffic(800, 24, 8);
     finish_test();
