@@ -210,8 +210,11 @@ The slice grants 4 request, 4 response-in and 4 data-in credits. The mesh
 stop may grant up to 15 on each of the slice's three output channels. The
 throughput of the specification holds at 21 entries while the mesh stop's
 part of each credit loop on the snoop and response-in channels takes at
-most 10 cycles. The response-in flits needed grow with TRACKER_ENTRIES, so
-this bound shrinks as TRACKER_ENTRIES grows.
+most 10 cycles. The testbench's sustained run measures it with both loops
+at exactly 10 cycles, at 1.029 times the required rate (run g3 of the runs
+table). The same run with 12-cycle loops reaches only 0.970. The
+response-in flits needed grow with TRACKER_ENTRIES, so this bound shrinks
+as TRACKER_ENTRIES grows.
 
 After both resets, software writes SLICE_ID (0x008) with the tile's slice
 number, which must match the mesh's address hash, MEM_NODE (0x00C) with the
