@@ -2560,6 +2560,8 @@ module ha_tb;
     reg_write(REG_ECC_CORR, 32'h0);
 
     ecc_every_tag_bit();
+    slow_path_banks();
+    slow_path_victims();
 
     mixed_traffic(300, 6, 8, 8, 2, 40);
     finish_test();
@@ -3261,7 +3263,211 @@ module ha_tb;
       reg_expect(REG_ECC_CORR, 32'hffff, 32'd128, $sformatf("single errors in way slot %0d of 128 sets", way));
       reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, $sformatf("single errors in way slot %0d of 128 sets", way));
       reg_write(REG_ECC_CORR, 32'h0);
+
+      // Second lookups find the sets written back clean
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          addr = ecc_line(bank, bit_index, 4 * bank + way);
+          owner = m.get_line(addr).owner;
+          owners[bank * 32 + bit_index] = m.get_line(addr).holders;
+          m.snooped_cores.delete(addr);
+          void'(m.must_issue((owner + 17 + bank) % CORES, 0, addr, 24 * bit_index + 6 * bank));
+        end
+      end
+      wait_idle();
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          expect_snooped(ecc_line(bank, bit_index, 4 * bank + way), owners[bank * 32 + bit_index],
+                         $sformatf("RdShared of way %0d in bank %0d after its tag bit %0d was corrected", 4 * bank + way,
+                                   bank, bit_index));
+        end
+      end
+      reg_expect(REG_ECC_CORR, 32'hffff, 32'd0, $sformatf("second lookups of 128 sets corrected in way slot %0d", way));
     end
+    m.memory_latency = 128;
+  endtask
+
+  // Requests of every kind to sets 84 to 87 of every bank but one, one attempt a cycle until stopped
+  bit side_traffic_on = 1'b0;
+  int side_requests = 0;
+
+  task automatic side_traffic(input int quiet_bank);
+    logic [37:0] addr;
+    line_state_t state;
+    int core;
+    int op;
+    while (side_traffic_on) begin
+      if (m.req_q.size() < 8) begin
+        addr = m.line_at((quiet_bank + 1 + $urandom_range(2)) % 4, 84 + $urandom_range(3), 1 + $urandom_range(5));
+        state = m.get_line(addr);
+        core = $urandom_range(CORES - 1);
+        if (state.owner == core && state.dirty) begin
+          op = 3;
+        end else if (state.holders[core]) begin
+          op = (state.owner != core && $urandom_range(1) == 1) ? 2 : 4;
+        end else begin
+          op = ($urandom_range(99) < 35) ? 1 : 0;
+        end
+        if (m.issue(core, op, addr) >= 0) begin
+          side_requests++;
+        end
+      end
+      @(posedge mesh_clk);
+    end
+  endtask
+
+  // One request to a set with a stuck tag bit, alone in its set, with its outcome from the outcome table:
+  // the cores snooped, whether the answer carries data, and the MemRd count of a read
+  task automatic slow_request(input int core, input int op, input logic [37:0] addr, input logic [63:0] snooped,
+                              input bit with_data, input string what);
+    string label;
+    label = $sformatf("%s %s of line %h by core %0d", what, op_name(op), addr, core);
+    m.snooped_cores.delete(addr);
+    m.memrd_lines.delete(addr);
+    m.answered_with_data.delete(addr);
+    request_and_wait(core, op, addr);
+    expect_snooped(addr, snooped, label);
+    if (op <= 2) begin
+      if (!m.memrd_lines.exists(addr) || m.memrd_lines[addr] != 1) begin
+        m.fail($sformatf("%s: %0d MemRd, expected 1", label, m.memrd_lines.exists(addr) ? m.memrd_lines[addr] : 0));
+      end
+      if (m.answered_with_data.exists(addr) && m.answered_with_data[addr] != with_data) begin
+        m.fail($sformatf("%s answered with %s, expected %s", label, with_data ? "Comp" : "CompData",
+                         with_data ? "CompData" : "Comp"));
+      end
+    end else if (m.memrd_lines.exists(addr)) begin
+      m.fail($sformatf("%s sent MemRd", label));
+    end
+  endtask
+
+  // Corrected replays of every request type, hitting and missing, in a set whose way 0 has tag bit 3
+  // stuck at 1, while the other three banks take a steady stream of lookups. Every tag used in the set
+  // has bit 3 clear, so each lookup is cancelled once and counts one quad.
+  task automatic slow_path_banks();
+    logic [37:0] line[5];
+    int core[8];
+    m.memory_latency = 20;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int t = 0; t < 5; t++) begin
+        line[t] = m.line_at(bank, 80, 16 * t + 1 + 32 * bank);
+      end
+      for (int i = 0; i < 8; i++) begin
+        core[i] = 8 * bank + i;
+      end
+      own_line(core[0], line[0], 1'b1);
+      share_line(core[1], line[1]);
+      share_line(core[2], line[1]);
+      wait_idle();
+      plant_stuck(0, $sformatf("u_bank%0d.g_quad[0].u_tag", bank), 80, 128'h1 << 3, 128'h1 << 3);
+      m.write_policy[m.line_key(core[4], line[1])] = 1;
+      m.write_policy[m.line_key(core[3], line[0])] = 0;
+
+      side_requests = 0;
+      side_traffic_on = 1'b1;
+      fork
+        side_traffic(bank);
+        begin
+          slow_request(core[3], 0, line[0], 64'h1 << core[0], 1'b1, "slow path hit");
+          slow_request(core[4], 1, line[1], (64'h1 << core[1]) | (64'h1 << core[2]), 1'b1, "slow path hit");
+          slow_request(core[5], 0, line[2], 64'h0, 1'b1, "slow path miss");
+          slow_request(core[3], 2, line[0], 64'h1 << core[0], 1'b0, "slow path hit");
+          slow_request(core[4], 3, line[1], 64'h0, 1'b0, "slow path hit");
+          slow_request(core[5], 4, line[2], 64'h0, 1'b0, "slow path hit");
+          slow_request(core[6], 1, line[3], 64'h0, 1'b1, "slow path miss");
+          slow_request(core[7], 0, line[4], 64'h0, 1'b1, "slow path miss");
+          slow_request(core[3], 4, line[0], 64'h0, 1'b0, "slow path hit");
+          slow_request(core[0], 0, line[0], 64'h0, 1'b1, "slow path miss after Evict");
+          slow_request(core[1], 1, line[1], 64'h0, 1'b1, "slow path miss after WriteBack");
+          slow_request(core[2], 0, line[2], 64'h0, 1'b1, "slow path miss after Evict");
+          slow_request(core[4], 1, line[0], 64'h1 << core[0], 1'b1, "slow path hit");
+          slow_request(core[5], 0, line[3], 64'h1 << core[6], 1'b1, "slow path hit");
+          slow_request(core[0], 1, line[4], 64'h1 << core[7], 1'b1, "slow path hit");
+
+          // Five sharers turn the record into the coarse vector, which an Evict leaves unchanged
+          slow_request(core[3], 0, line[2], 64'h0, 1'b1, "slow path hit");
+          slow_request(core[5], 0, line[2], 64'h0, 1'b1, "slow path hit");
+          slow_request(core[6], 0, line[2], 64'h0, 1'b1, "slow path hit");
+          slow_request(core[7], 0, line[2], 64'h0, 1'b1, "slow path hit");
+          slow_request(core[5], 4, line[2], 64'h0, 1'b0, "slow path coarse");
+          slow_request(core[3], 2, line[2], (64'hff << (8 * bank)) & ~(64'h1 << core[3]), 1'b1, "slow path coarse");
+          side_traffic_on = 1'b0;
+        end
+      join
+      wait_idle();
+      m.write_policy.delete();
+      m.info($sformatf("bank %0d: 21 slow path lookups beside %0d requests to the other banks", bank, side_requests));
+      reg_expect(REG_ECC_CORR, 32'hffff, 32'd21, $sformatf("21 lookups of bank %0d set 80 with a stuck tag bit", bank));
+      reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, $sformatf("stuck tag bit in bank %0d", bank));
+      clear_all();
+      reg_write(REG_ECC_CORR, 32'h0);
+    end
+    m.memory_latency = 128;
+  endtask
+
+  // Victims on the slow path. Set 96 of every bank holds 16 lines, none held, and way 5 has tag bit 3
+  // stuck at 1, so each miss is replayed corrected and takes the start way as its victim. The LFSR
+  // stands still on the slow path for a number of cycles that the documents leave open, so the victims
+  // are not fitted to a sequence, but they must not all be one way.
+  task automatic slow_path_victims();
+    int misses = 6;
+    logic [37:0] way_line[4][16];
+    int ways[4][$];
+    int found;
+    m.memory_latency = 20;
+    for (int way = 0; way < 16; way++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        way_line[bank][way] = m.line_at(bank, 96, 16 * way + 1);
+        void'(m.must_issue((way + 16 * bank) % CORES, 0, way_line[bank][way]));
+      end
+      wait_idle();
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      plant_stuck(bank, $sformatf("u_bank%0d.g_quad[1].u_tag", bank), 96, 128'h1 << 35, 128'h1 << 35);
+    end
+
+    for (int miss = 0; miss < misses; miss++) begin
+      m.bi_snooped.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        void'(m.must_issue(40 + miss, 0, m.line_at(bank, 96, 16 * (16 + 4 * miss + bank) + 1), 12 * bank));
+      end
+      wait_idle();
+      for (int bank = 0; bank < 4; bank++) begin
+        found = -1;
+        for (int way = 0; way < 16; way++) begin
+          if (m.bi_snooped.exists(way_line[bank][way])) begin
+            if (found >= 0) begin
+              m.fail($sformatf("slow path miss %0d in bank %0d set 96 back-invalidated ways %0d and %0d", miss, bank,
+                               found, way));
+            end
+            found = way;
+          end
+        end
+        if (found < 0) begin
+          m.fail($sformatf("slow path miss %0d in bank %0d set 96, which is full, back-invalidated none of its lines",
+                           miss, bank));
+        end else begin
+          way_line[bank][found] = m.line_at(bank, 96, 16 * (16 + 4 * miss + bank) + 1);
+          ways[bank].push_back(found);
+        end
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      found = 0;
+      foreach (ways[bank][i]) begin
+        if (ways[bank][i] != ways[bank][0]) begin
+          found++;
+        end
+      end
+      if (ways[bank].size() == misses && found == 0) begin
+        m.fail($sformatf("bank %0d: %0d slow path misses in a full set all took way %0d", bank, misses, ways[bank][0]));
+      end else begin
+        m.info($sformatf("bank %0d: slow path victims %0s", bank, number_list(ways[bank])));
+      end
+    end
+    reg_expect(REG_ECC_CORR, 32'hffff, 32'(4 * misses), "slow path misses in sets with a stuck tag bit");
+    reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, "slow path misses in sets with a stuck tag bit");
+    clear_all();
+    reg_write(REG_ECC_CORR, 32'h0);
     m.memory_latency = 128;
   endtask
 

@@ -47,6 +47,7 @@ package ha_tb_model_pkg;
     longint memrd_count = 0;
     int memrd_outstanding = 0;
     longint memrd_cycle[logic [37:0]];
+    int memrd_lines[logic [37:0]];
     longint request_pin_cycle[logic [37:0]];
     longint memwr_count = 0;
 
@@ -91,6 +92,7 @@ package ha_tb_model_pkg;
     longint bi_before_replay = 0;
     int bi_response_extra = 0;
     logic [63:0] snooped_cores[logic [37:0]];
+    bit answered_with_data[logic [37:0]];
     int tracker_entries = 0;
 
     // Reporting
@@ -379,6 +381,7 @@ package ha_tb_model_pkg;
           memrd_count++;
           memrd_outstanding++;
           memrd_cycle[flit.addr] = pin;
+          memrd_lines[flit.addr] = memrd_lines.exists(flit.addr) ? memrd_lines[flit.addr] + 1 : 1;
           if (!memrd_first.exists(flit.addr)) begin
             memrd_first[flit.addr] = pin;
           end
@@ -429,6 +432,7 @@ package ha_tb_model_pkg;
       logic [63:0] others;
       int byte_index;
       state = get_line(request.addr);
+      answered_with_data[request.addr] = with_data;
       if (with_data && data !== state.golden) begin
         byte_index = first_byte_difference(data, state.golden);
         fail($sformatf("CompData for %s of line %h to core %0d: byte %0d is %h, expected %h",
