@@ -2560,6 +2560,7 @@ module ha_tb;
     reg_write(REG_ECC_CORR, 32'h0);
 
     ecc_every_tag_bit();
+    ecc_unread_ways();
     slow_path_banks();
     slow_path_victims();
 
@@ -3283,6 +3284,123 @@ module ha_tb;
         end
       end
       reg_expect(REG_ECC_CORR, 32'hffff, 32'd0, $sformatf("second lookups of 128 sets corrected in way slot %0d", way));
+    end
+    m.memory_latency = 128;
+  endtask
+
+  // Single tag errors in ways that no request of the set writes. Sets 200 to 231 are first filled to
+  // 16 ways in every bank. In each round a set gets errors in three of its tag macros and a RdUnique
+  // of a line in the fourth, so only the set correction can repair the other ways, and one count is
+  // expected per quad. A RdShared of the same line must then find the set clean. The rounds cover
+  // every bit of every way slot of every tag macro, with reads of one bank 24 cycles apart.
+  task automatic ecc_unread_ways();
+    int done[4];
+    int flips;
+    int reads;
+    int quad_read[32];
+    int way_read[32];
+    int set_flips[32];
+    int core[4][32];
+    logic [37:0] addr;
+    logic [63:0] holders[4][32];
+    m.memory_latency = 20;
+
+    // Ways 4b + 4 to 15
+    for (int way = 4; way < 16; way++) begin
+      for (int set_offset = 0; set_offset < 32; set_offset++) begin
+        for (int bank = 0; bank < way / 4; bank++) begin
+          while (m.req_q.size() >= 8) begin
+            @(posedge mesh_clk);
+          end
+          void'(m.must_issue((set_offset + 8 * way + 16 * bank) % CORES, 1, ecc_line(bank, set_offset, way)));
+        end
+      end
+      wait_idle();
+    end
+
+    for (int quad = 0; quad < 4; quad++) begin
+      done[quad] = 0;
+    end
+    for (int round = 0; done[0] < 128 || done[1] < 128 || done[2] < 128 || done[3] < 128; round++) begin
+      // Errors in the three tag macros the read leaves alone
+      flips = 0;
+      for (int set_offset = 0; set_offset < 32; set_offset++) begin
+        quad_read[set_offset] = (set_offset + round) % 4;
+        set_flips[set_offset] = 0;
+        way_read[set_offset] = 4 * quad_read[set_offset] + (set_offset / 4 + round) % 4;
+        for (int quad = 0; quad < 4; quad++) begin
+          if (quad != quad_read[set_offset] && done[quad] < 128) begin
+            for (int bank = 0; bank < 4; bank++) begin
+              plant_flip(bank, $sformatf("u_bank%0d.g_quad[%0d].u_tag", bank, quad), 200 + set_offset,
+                         128'h1 << (32 * (done[quad] / 32) + done[quad] % 32));
+            end
+            mesh_cycles(2);
+            done[quad]++;
+            set_flips[set_offset]++;
+            flips++;
+          end
+        end
+      end
+      clear_all();
+
+      // RdUnique of a line in the fourth
+      reads = 0;
+      for (int set_offset = 0; set_offset < 32; set_offset++) begin
+        if (set_flips[set_offset] != 0) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            addr = ecc_line(bank, set_offset, way_read[set_offset]);
+            holders[bank][set_offset] = m.get_line(addr).holders;
+            core[bank][set_offset] = (bank * 16 + set_offset + 7 * round) % CORES;
+            while (holders[bank][set_offset][core[bank][set_offset]]) begin
+              core[bank][set_offset] = (core[bank][set_offset] + 1) % CORES;
+            end
+            m.snooped_cores.delete(addr);
+            void'(m.must_issue(core[bank][set_offset], 1, addr, 24 * reads + 6 * bank));
+          end
+          reads++;
+        end
+      end
+      wait_idle();
+      for (int set_offset = 0; set_offset < 32; set_offset++) begin
+        if (set_flips[set_offset] != 0) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            expect_snooped(ecc_line(bank, set_offset, way_read[set_offset]), holders[bank][set_offset],
+                           $sformatf("RdUnique of way %0d in bank %0d set %0d with errors in other tag macros",
+                                     way_read[set_offset], bank, 200 + set_offset));
+          end
+        end
+      end
+      reg_expect(REG_ECC_CORR, 32'hffff, 32'(4 * flips),
+                 $sformatf("round %0d of single errors in ways that the reads leave alone", round));
+      reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0,
+                 $sformatf("round %0d of single errors in ways that the reads leave alone", round));
+      reg_write(REG_ECC_CORR, 32'h0);
+
+      // Second reads find the sets written back clean
+      reads = 0;
+      for (int set_offset = 0; set_offset < 32; set_offset++) begin
+        if (set_flips[set_offset] != 0) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            addr = ecc_line(bank, set_offset, way_read[set_offset]);
+            holders[bank][set_offset] = m.get_line(addr).holders;
+            m.snooped_cores.delete(addr);
+            void'(m.must_issue((core[bank][set_offset] + 1) % CORES, 0, addr, 24 * reads + 6 * bank));
+          end
+          reads++;
+        end
+      end
+      wait_idle();
+      for (int set_offset = 0; set_offset < 32; set_offset++) begin
+        if (set_flips[set_offset] != 0) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            expect_snooped(ecc_line(bank, set_offset, way_read[set_offset]), holders[bank][set_offset],
+                           $sformatf("RdShared of way %0d in bank %0d set %0d after its set was corrected",
+                                     way_read[set_offset], bank, 200 + set_offset));
+          end
+        end
+      end
+      reg_expect(REG_ECC_CORR, 32'hffff, 32'd0,
+                 $sformatf("second reads of round %0d find the other tag macros corrected", round));
     end
     m.memory_latency = 128;
   endtask
