@@ -45,6 +45,15 @@ r11    routed      21       +17.9      0           +34.3/+11.9  0           0   
 f11    sign-off    21       +17.4      0           +32.7/+11.2  0           n/a       61,294     `010 <010_mbist_start_output_picks_and_r11.rst>`_
 g2     sign-off    21       n/a        n/a         n/a          n/a         n/a       61,294     `010 <010_mbist_start_output_picks_and_r11.rst>`_
 s11    sign-off    21       +17.4      0           +32.7/+11.2  0           pass      61,294     `010 <010_mbist_start_output_picks_and_r11.rst>`_
+w9     release     21       +17.4      0           +32.7/+11.2  0           pass      61,294     `011 <011_release_run_r11_and_bench_checks.rst>`_
+m2     mutants     21       n/a        n/a         n/a          n/a         n/a       n/a        `011 <011_release_run_r11_and_bench_checks.rst>`_
+g3     sign-off    21       n/a        n/a         n/a          n/a         n/a       61,294     `011 <011_release_run_r11_and_bench_checks.rst>`_
+g3c    sign-off    21       n/a        n/a         n/a          n/a         n/a       61,294     `011 <011_release_run_r11_and_bench_checks.rst>`_
+m3     mutants     21       n/a        n/a         n/a          n/a         n/a       n/a        `011 <011_release_run_r11_and_bench_checks.rst>`_
+g4     sign-off    21       n/a        n/a         n/a          n/a         n/a       61,294     `011 <011_release_run_r11_and_bench_checks.rst>`_
+m4     mutants     21       n/a        n/a         n/a          n/a         n/a       n/a        `011 <011_release_run_r11_and_bench_checks.rst>`_
+g5     sign-off    21       n/a        n/a         n/a          n/a         n/a       61,294     `011 <011_release_run_r11_and_bench_checks.rst>`_
+m5     mutants     21       n/a        n/a         n/a          n/a         n/a       n/a        `011 <011_release_run_r11_and_bench_checks.rst>`_
 =====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
 
 Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
@@ -72,8 +81,14 @@ the tag v1.0. r11 is the layout of the RTL mends of record 010, built on the fro
 r11, f11 is the sign-off command's size, placement, routing, power and slack checks with
 ``--record``, g2 its lock, design, function and project groups with placement and ``--record``, and
 s11 its logic, layout, decks and timing groups. The three together hold every check, and every one
-passed, but none of them is a whole run.
+passed, but none of them is a whole run. w9 is the release run (``--release``) on r11 rebuilt from
+a clean checkout of deff631 (tag v1.1). m2 to m5 are the mutants check alone with ``--seed 2``, a
+second draw, on the bench of deff631, 0213035, c8eb35b and c3ebd60. g3 is the lock, design,
+function and project groups with power and IR on the bench of 0213035 with ``--record``, g3c its
+bench, placement and goals checks, and g4 and g5 the design, function and project groups with
+placement on the benches of c8eb35b and c3ebd60 with ``--record``, all on layout r11.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
-written by ``signoff run ... --record``: the figures of the checks that f11 and g2 ran come from
-them (r11), and the timing-audit figures (exceptions and endpoints) from the whole run on r9 (w7).
+written by ``signoff run ... --record``: the bench, throughput and power figures come from g3, g4 and
+g5, the other figures of the checks that f11 ran from f11 (r11), and the timing-audit figures
+(exceptions and endpoints) from the whole run on r9 (w7).
