@@ -213,8 +213,8 @@ row b1), and the layout figures come from the routed runs listed there.
        because the arbiter's filter ready is registered from the BIST's busy.
        Its CompData carries BIST data.
      - serious
-     - New requests and scrubs are held off from the run's first cycle, and a
-       start needs no scrub in the pipeline.
+     - New requests and scrubs are held off from an allowed start, and the run
+       waits for scrubs and set repairs still in flight.
      - none, the models leave out MBIST
      - ``+test=mbist``, a read in each of 23 cycles around the start.
    * - T-2

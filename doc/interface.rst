@@ -964,22 +964,26 @@ Starting a run
 
 A start is allowed when ENABLE is 0 in the mesh domain, the slice is idle
 (no tracker or back-invalidation entry active and the request queue empty),
-no scrub lookup is in the filter pipeline, no run is in progress, and the
-filter has looked up no request since it was last cleared, after a mesh
-reset or after a run. A start in the filter clear after a run is therefore
-allowed. The last rule is there because a run overwrites every filter word,
-which would lose the lines that cores still hold. A mesh reset also resets
+no run is in progress, and the filter has looked up no request since it was
+last cleared, after a mesh reset or after a run. A start in the filter
+clear after a run is therefore allowed. The last rule is there because a run
+overwrites every filter word, which would lose the lines that cores still
+hold. Scrubbing never refuses a start, at any SCRUB value. A mesh reset also resets
 the cores, so MBIST runs after a mesh reset and before the first request,
 and may be repeated straight after a run. To test the macros later, the
 cores must give up their lines and the mesh domain must be reset first. A
 request that reaches the pins in the cycle in which an allowed start takes
 effect waits in the request queue until the filter clear after the run. An
-allowed start clears done, refused, the fail bits and BIST_CYCLES, and the
-run begins in the next mesh cycle after the write takes effect in the mesh
-domain. A start that is not allowed while no run is
-in progress clears done, sets refused and keeps the fail bits and
-BIST_CYCLES of the previous run. A start during a run is ignored and
-changes nothing.
+allowed start clears done, refused, the fail bits and BIST_CYCLES, and
+stops new requests and scrubs at once. The run begins in the next mesh
+cycle after the write takes effect in the mesh domain, unless a scrub
+lookup is still in the filter pipeline then, or a bank is still repairing a
+set in which a scrub found an error. The run then begins once they have
+ended, at most 8 mesh cycles later. While it waits, BIST_STATUS reads 0x0
+and STATUS reads 0x2. A start that is not allowed while no run is in
+progress clears done, sets refused and keeps the fail bits and BIST_CYCLES
+of the previous run. A start during a run, or while an allowed start waits
+for its run, is ignored and changes nothing.
 
 Software runs MBIST with these AHB-Lite transfers:
 
@@ -991,10 +995,9 @@ Software runs MBIST with these AHB-Lite transfers:
    copy of ENABLE, can reach the mesh domain a cycle ahead of it and is then
    refused.
 #. Write BIST_CTRL (0x040) with 0x1.
-#. Read BIST_STATUS (0x044) until bit 0 (done) or bit 2 (refused) is 1. A
-   refused start means that the filter has looked up a request since it was
-   last cleared, or that a scrub lookup was in flight. In the second case
-   step 3 may be repeated. In the first, the run needs a mesh reset.
+#. Read BIST_STATUS (0x044) until bit 0 (done) or bit 2 (refused) is 1.
+   After steps 1 and 2, a refused start means that the filter has looked up
+   a request since it was last cleared, and the run needs a mesh reset.
 #. Read BIST_FAIL_LO (0x048) and BIST_FAIL_HI (0x04C). Bit 3 of the last
    BIST_STATUS read of step 4 already tells whether any macro failed.
    BIST_CYCLES (0x050) may be read as a check of the run.
@@ -1006,10 +1009,11 @@ the clear takes effect at once, but request credits are returned only when
 the clear is over (STATUS bit 0).
 
 Done rises 5,124 mesh cycles after the write of start takes effect in the
-mesh domain, which is a little over 5,100 mesh cycles after the write ends
-on the bus. While a run lasts, STATUS reads 0x6 (bit 2 MBIST busy, bit 1
-slice idle, bit 0 clear), or 0x4 while a request waits in the queue. It
-reads 0x2 during the filter clear and 0x3 once the filter is ready.
+mesh domain, or up to 8 cycles later when the run waits for a scrub. That is
+a little over 5,100 mesh cycles after the write ends on the bus. While a run
+lasts, STATUS reads 0x6 (bit 2 MBIST busy, bit 1 slice idle, bit 0 clear),
+or 0x4 while a request waits in the queue. It reads 0x2 during the filter
+clear and 0x3 once the filter is ready.
 
 Macro index
 -----------

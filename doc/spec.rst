@@ -367,10 +367,11 @@ gives their effect at the ports.
    goes from the data-in register to the data-out register in the next
    cycle as MemWr. The BI entry frees when every SnpResp it expects is in
    and, if data was announced, the MemWrAck of its MemWr is in.
-#. MBIST start is refused unless ENABLE is 0, the slice is idle, no scrub
-   is in the filter pipeline and the filter has looked up no request since
-   its last clear, since a run would lose the lines that cores hold. New
-   requests and scrubs stop in the first cycle of a run. While MBIST and the
+#. MBIST start is refused unless ENABLE is 0, the slice is idle and the
+   filter has looked up no request since its last clear, since a run would
+   lose the lines that cores hold. An allowed start stops new requests and
+   scrubs at once, and the run waits until no scrub is left in the filter
+   pipeline and no bank is repairing a set. While MBIST and the
    filter clear after it run, requests wait in the queue. The filter clear
    after MBIST is automatic.
 #. Both resets last at least 64 ns. What a reset of one domain alone does is

@@ -78,6 +78,7 @@ module bucheon_ha
   // MBIST
   logic mbist_start;
   logic mbist_busy;
+  logic mbist_active;
   logic mbist_done;
   logic mbist_refused;
   logic [39:0] mbist_fail;
@@ -115,6 +116,7 @@ module bucheon_ha
 
   // Lookup arbitration
   logic [3:0] bank_ready;
+  logic [3:0] bank_repairing;
   logic [3:0] bank_refused;
   ha_lookup_res_t [3:0] bank_result;
   ha_lookup_req_t [3:0] bank_request;
@@ -236,7 +238,8 @@ module bucheon_ha
     .clk(mesh_clk),
     .rst(mesh_rst),
     .cfg(cfg),
-    .mbist_busy(mbist_busy),
+    .mbist_start(mbist_start),
+    .mbist_active(mbist_active),
     .init_start(filter_clear),
     .bank_ready(bank_ready),
     .bank_result(bank_result),
@@ -395,6 +398,7 @@ module bucheon_ha
     .lookup_res(bank_result[0]),
     .refused(bank_refused[0]),
     .ready(bank_ready[0]),
+    .repairing(bank_repairing[0]),
     .init_start(filter_clear),
     .ecc_event(ecc_event[0]),
     .bist_sel(bist_sel[0]),
@@ -414,6 +418,7 @@ module bucheon_ha
     .lookup_res(bank_result[1]),
     .refused(bank_refused[1]),
     .ready(bank_ready[1]),
+    .repairing(bank_repairing[1]),
     .init_start(filter_clear),
     .ecc_event(ecc_event[1]),
     .bist_sel(bist_sel[1]),
@@ -433,6 +438,7 @@ module bucheon_ha
     .lookup_res(bank_result[2]),
     .refused(bank_refused[2]),
     .ready(bank_ready[2]),
+    .repairing(bank_repairing[2]),
     .init_start(filter_clear),
     .ecc_event(ecc_event[2]),
     .bist_sel(bist_sel[2]),
@@ -452,6 +458,7 @@ module bucheon_ha
     .lookup_res(bank_result[3]),
     .refused(bank_refused[3]),
     .ready(bank_ready[3]),
+    .repairing(bank_repairing[3]),
     .init_start(filter_clear),
     .ecc_event(ecc_event[3]),
     .bist_sel(bist_sel[3]),
@@ -590,7 +597,9 @@ module bucheon_ha
     .clk(mesh_clk),
     .rst(mesh_rst),
     .start(mbist_start),
-    .allowed(!cfg.enable && slice_idle && lookups_idle && filter_untouched),
+    .allowed(!cfg.enable && slice_idle && filter_untouched),
+    .filter_quiet(lookups_idle && !(|bank_repairing)),
+    .active(mbist_active),
     .busy(mbist_busy),
     .done(mbist_done),
     .refused(mbist_refused),
@@ -612,5 +621,9 @@ module bucheon_ha
     .rf_bist_raddr(rf_bist_raddr),
     .rf_rdata(rf_rdata)
   );
+
+  // A run never shares the macros with a lookup or a bank's own repair
+  bist_alone: assert property (@(posedge mesh_clk) disable iff (mesh_rst)
+                               mbist_busy |-> lookups_idle && !(|bank_repairing));
 
 endmodule

@@ -15,6 +15,7 @@ module ha_filter_bank
   output ha_lookup_res_t lookup_res,
   output logic refused,
   output logic ready,
+  output logic repairing,
   input  logic init_start,
   output ha_ecc_event_t ecc_event,
   input  logic bist_sel,
@@ -452,6 +453,7 @@ module ha_filter_bank
   logic init_pending_next;
 
   assign quiet = !stage_fast && !merge_take && !r5_write;
+  assign repairing = (mode == MODE_FIX) || (mode == MODE_SLOW);
   assign init_go = (mode == MODE_IDLE) && init_pending && quiet;
   assign init_pending_next = init_start || (init_pending && !init_go);
 

@@ -4,7 +4,8 @@
 // none one or three cycles before; a lookup to a set still in R2 to R5 is held back, and a request
 // whose line has an active entry joins its chain instead of launching. Scrubs and corrected replays go
 // only into an empty bank and keep it to themselves until their result is back. New requests and scrubs
-// stop in the first cycle of an MBIST run, a cycle before the registered filter_ready falls.
+// stop once an MBIST start is accepted, a cycle before the registered filter_ready falls, and no scrub
+// launches in the cycle of a start.
 module ha_lookup_arb
   import ha_pkg::*;
 (
@@ -13,7 +14,8 @@ module ha_lookup_arb
   /* verilator lint_off UNUSEDSIGNAL */
   input  ha_cfg_t cfg,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic mbist_busy,
+  input  logic mbist_start,
+  input  logic mbist_active,
   input  logic init_start,
 
   // Banks
@@ -175,12 +177,12 @@ module ha_lookup_arb
   assign stage_ok = stage_valid && bank_free[stage_bank] && !stage_set_busy && job_ok && !collide &&
                     (!stage_is_read || stage_memrd_sent || memrd_ok) &&
                     (stage_corrected ? !bank_busy[stage_bank] : !corrected_pending[stage_bank]);
-  assign filter_open = filter_ready && !mbist_busy;
+  assign filter_open = filter_ready && !mbist_active;
   assign new_ok = request_valid && free_valid && filter_open;
   assign new_can_launch = bank_free[new_bank] && !corrected_pending[new_bank] && !new_set_busy &&
                           job_ok && memrd_ok && !collide;
-  assign scrub_ok = scrub_due && filter_open && bank_free[scrub_bank] && !bank_busy[scrub_bank] &&
-                    !corrected_pending[scrub_bank] && !collide;
+  assign scrub_ok = scrub_due && filter_open && !mbist_start && bank_free[scrub_bank] &&
+                    !bank_busy[scrub_bank] && !corrected_pending[scrub_bank] && !collide;
 
   assign select_stage = stage_ok;
   assign select_new = !stage_ok && new_ok;
@@ -433,7 +435,7 @@ module ha_lookup_arb
     if (rst) begin
       filter_ready <= 1'b0;
       settle <= 2'd3;
-    end else if (mbist_busy || init_start) begin
+    end else if (mbist_active || init_start) begin
       filter_ready <= 1'b0;
       settle <= 2'd3;
     end else if (settle != 2'd0) begin

@@ -10,6 +10,8 @@ module ha_mbist (
 
   input  logic start,
   input  logic allowed,
+  input  logic filter_quiet,
+  output logic active,
   output logic busy,
   output logic done,
   output logic refused,
@@ -36,6 +38,7 @@ module ha_mbist (
 
   typedef enum logic [2:0] {
     BIST_IDLE,
+    BIST_WAIT,
     BIST_ENTER,
     BIST_RUN,
     BIST_DRAIN,
@@ -154,10 +157,19 @@ module ha_mbist (
   end
 
   // Sequencer. The select registers change one cycle before the first and one after the last macro
-  // access, because neither the functional nor the BIST timing mode times their transitions.
+  // access, because neither the functional nor the BIST timing mode times their transitions. A start
+  // that finds a scrub lookup or a bank's repair of its set still going waits in BIST_WAIT, with the
+  // filter closed, so that scrubbing at any interval never refuses a start and never meets the run in
+  // the macros.
   logic issue;
 
   assign issue = (state == BIST_ENTER) || ((state == BIST_RUN) && !finished);
+  assign active = state != BIST_IDLE;
+
+  // A scrub launched in the cycle before the start, with an error to repair, holds its bank for eight
+  // more cycles at most
+  short_wait: assert property (@(posedge clk) disable iff (rst)
+                               !((state == BIST_WAIT) && $past(state == BIST_WAIT, 8)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -172,16 +184,28 @@ module ha_mbist (
       filter_clear <= 1'b0;
       case (state)
         BIST_IDLE: begin
-          if (start && allowed) begin
+          if (start && allowed && filter_quiet) begin
             state <= BIST_ENTER;
             busy <= 1'b1;
             done <= 1'b0;
             refused <= 1'b0;
             bist_sel <= '1;
             rf_bist_sel <= 1'b1;
+          end else if (start && allowed) begin
+            state <= BIST_WAIT;
+            done <= 1'b0;
+            refused <= 1'b0;
           end else if (start) begin
             done <= 1'b0;
             refused <= 1'b1;
+          end
+        end
+        BIST_WAIT: begin
+          if (filter_quiet) begin
+            state <= BIST_ENTER;
+            busy <= 1'b1;
+            bist_sel <= '1;
+            rf_bist_sel <= 1'b1;
           end
         end
         BIST_ENTER: begin
