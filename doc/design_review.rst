@@ -216,7 +216,9 @@ row b1), and the layout figures come from the routed runs listed there.
      - New requests and scrubs are held off from an allowed start, and the run
        waits for scrubs and set repairs still in flight.
      - none, the models leave out MBIST
-     - ``+test=mbist``, a read in each of 23 cycles around the start.
+     - ``+test=mbist``, a read in each of 23 cycles around the start, and
+       starts while the filter scrubs every 1 to 2,013 cycles, once with
+       banks repairing sets.
    * - T-2
      - A core holds a line modified, and software runs MBIST by the procedure.
        The run and the clear after it drop the line from the filter, so the

@@ -235,9 +235,10 @@ A BIST run tests all 40 macros at speed with March C- and two backgrounds
 in 5,123 mesh cycles (bench b1), and the filter is cleared after it, about
 5,380 cycles in all. It is started over AHB-Lite while the slice is
 disabled and idle, after a mesh reset and before the first request, because
-a run overwrites the filter. A run is refused once the filter has looked up
-a request, so a later test needs the cores to give up their lines and a
-mesh reset first. The BIST registers, the start sequence, the macro index
+a run overwrites the filter. Scrubbing may stay on, because an allowed
+start waits for the scrubs in flight. A run is refused once the filter has
+looked up a request, so a later test needs the cores to give up their lines
+and a mesh reset first. The BIST registers, the start sequence, the macro index
 with instance names, the outcome of resets and traffic during a run and a
 worked example are in the interface document, section Memory BIST. The
 BIST mode's constraints time the run at speed, and the whole run w7 on r9

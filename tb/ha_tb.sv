@@ -1246,14 +1246,16 @@ module ha_tb;
   // close_poll on add checks of the filter clear and of resets during the run. With
   // reset_after_refusal a mesh reset follows the STATUS reads after a refusal, because the request
   // that caused it was looked up in the filter, and the slice refuses every start after that until
-  // the filter is cleared again.
+  // the filter is cleared again. start_delay puts that many mesh cycles between steps 2 and 3, and
+  // with done_by a poll that begins done_by cycles after the start write ends must find the run done.
   task automatic run_mbist(input logic [31:0] fail_lo, input logic [7:0] fail_hi, input bit from_start = 1'b0,
                            input bit enable_after = 1'b1, input int refusals_expected = 0,
                            input bit print_cycles = 1'b0, input bit late_start = 1'b0,
                            input bit close_poll = 1'b0, input bit in_clear = 1'b0, input bit watch_clear = 1'b0,
                            input bit enable_in_clear = 1'b0, input int fab_reset_at = 0,
                            input bit fab_reset_end = 1'b0, input int mesh_reset_at = 0,
-                           input bit both_resets = 1'b0, input bit reset_after_refusal = 1'b0);
+                           input bit both_resets = 1'b0, input bit reset_after_refusal = 1'b0,
+                           input int start_delay = 0, input int done_by = 0);
     logic [31:0] status;
     logic [31:0] value;
     logic [39:0] fail_read;
@@ -1321,6 +1323,7 @@ module ha_tb;
         expect_credits_after_clear();
         reg_expect(REG_STATUS, 32'hffff_ffff, 32'h3, "STATUS after the mesh reset that follows a refused MBIST start");
       end
+      mesh_cycles(start_delay);
 
       // Step 3, start, with in_clear during the filter clear of the run before
       if (in_clear) begin
@@ -1408,11 +1411,23 @@ module ha_tb;
           poll_across_fab_reset(fail_expected, start + 5140);
         end
 
+        // Not part of the procedure: one poll begins at done_by. The loop rereads m.cycle, which may not
+        // have counted the edge yet when a wait on mesh_clk resumes.
+        if (done_by > 0 && m.cycle - start < done_by && m.cycle - start > done_by - 40) begin
+          while (m.cycle - start < done_by) begin
+            @(posedge mesh_clk);
+          end
+        end
+
         poll_start = m.cycle;
         reg_read(REG_BIST_STATUS, status);
         done_poll_end = m.cycle;
         if (status[31:4] != 0) begin
           m.fail($sformatf("BIST_STATUS reads %h, with bits above 3 set", status));
+        end
+        if (done_by > 0 && poll_start - start >= done_by && status[2:0] != 3'b001) begin
+          m.fail($sformatf("BIST_STATUS reads %h in a poll that began %0d cycles after the start write, expected done",
+                           status, poll_start - start));
         end
         if (status[1]) begin
           busy_seen = 1'b1;
@@ -2054,6 +2069,120 @@ module ha_tb;
     reg_write(REG_CTRL, 32'h1);
     wait_credits();
     mixed_traffic(80, 8, 4);
+    finish_test();
+  endtask
+
+  // One MBIST run by the procedure while the filter scrubs every `interval` cycles, after both resets
+  // or after a mesh reset alone, which copies SCRUB from the fabric side. CTRL stays 0, so no request
+  // reaches the slice. The start is written 0 to 20 cycles after the filter clear ends, so that it
+  // meets the scrubs at different points of the pipeline. By Starting a run the start is never
+  // refused, and done rises at most 8 cycles later than without scrubs, so by 5,132 cycles after the
+  // write ends, since the write takes effect in the mesh domain before it ends on the bus. With
+  // with_errors every tag word of one macro a bank holds a single error, so the scrubs repair sets
+  // while the start arrives.
+  task automatic scrub_case(input int interval, input bit mesh_only, input bit with_errors);
+    logic [31:0] status;
+    logic [31:0] value;
+    longint start;
+    int delay;
+    string what;
+    delay = $urandom_range(20);
+    what = $sformatf("SCRUB = %0d after %0s", interval, mesh_only ? "a mesh reset" : "both resets");
+    if (with_errors) begin
+      what = {what, ", with scrubs repairing sets"};
+    end
+
+    // Resets at their minimum length
+    if (mesh_only) begin
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_SCRUB, 32'(interval));
+      mesh_reset_pulse(64.0);
+    end else begin
+      both_reset_pulse(64.0);
+      reg_write(REG_SLICE_ID, 32'(m.slice_id));
+      reg_write(REG_MEM_NODE, 32'(m.mem_node));
+      reg_write(REG_SCRUB, 32'(interval));
+    end
+    mbist_kept_fail = '0;
+
+    // The fabric side sees the mesh domain leave reset up to three fab cycles late
+    repeat (5) @(posedge fab_clk);
+
+    // Filter clear
+    start = m.cycle;
+    do begin
+      reg_read(REG_STATUS, status);
+      if (status != 32'h2 && status != 32'h3) begin
+        m.fail($sformatf("STATUS reads %h in the filter clear, %s", status, what));
+      end
+      if (m.cycle - start > 2000) begin
+        m.fail({"filter not ready 2000 cycles after the reset, ", what});
+        break;
+      end
+    end while (status != 32'h3);
+
+    if (with_errors) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        plant_flip(bank, $sformatf("u_bank%0d.g_quad[%0d].u_tag", bank, bank), -1, 128'h1 << (32 * bank + 5));
+      end
+    end
+
+    m.info($sformatf("MBIST with %s, start %0d cycles after the step 2 read", what, delay));
+    run_mbist(32'h0, 8'h0, .enable_after(1'b0), .close_poll(1'b1), .watch_clear(1'b1), .start_delay(delay),
+              .done_by(5132));
+    clear_all();
+
+    // Scrubs stop before ECC_CORR is cleared, because a refused start would leave errors in the filter
+    // for later scrubs to count
+    if (with_errors) begin
+      reg_write(REG_SCRUB, 32'h0);
+      mesh_cycles(100);
+      reg_read(REG_ECC_CORR, value);
+      m.info($sformatf("%0d quads corrected by the scrubs around the start", value[15:0]));
+      if (value[15:0] == 16'h0) begin
+        m.fail({"bench: no scrub found an error, ", what});
+      end
+      reg_expect(REG_ECC_FATAL, 32'h8000_0000, 32'h0, {"ECC_FATAL, ", what});
+      reg_write(REG_ECC_CORR, 32'h0);
+    end
+    reg_expect(REG_PROTO_ERR, 32'h8000_0000, 32'h0, {"PROTO_ERR, ", what});
+  endtask
+
+  // MBIST starts against scrubs at short and long intervals, a start after a request has been looked
+  // up, which stays refused while the scrubs go on, and a start while scrubs repair sets
+  task automatic test_mbist_scrub();
+    int intervals[7];
+    logic [31:0] status;
+    logic [31:0] cycles;
+    longint start;
+    intervals = '{1, 2, 3, 4, 5, 12, 13 + $urandom_range(2000)};
+    foreach (intervals[i]) begin
+      scrub_case(intervals[i], i % 2 == 1, 1'b0);
+    end
+
+    // Refused after a request
+    reg_read(REG_BIST_CYCLES, cycles);
+    reg_write(REG_SCRUB, 32'h1);
+    reg_write(REG_CTRL, 32'h1);
+    wait_credits();
+    share_line(7, m.line_at(2, 19, 4));
+    reg_write(REG_CTRL, 32'h0);
+    start = m.cycle;
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (!status[1] && m.cycle - start < 5000);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    start = m.cycle;
+    do begin
+      mesh_cycles(20);
+      reg_read(REG_BIST_STATUS, status);
+    end while (!status[0] && !status[2] && m.cycle - start < 9000);
+    if (status !== 32'h4) begin
+      m.fail($sformatf("MBIST start after a request with SCRUB = 1: BIST_STATUS %h, expected 4 (refused)", status));
+    end
+    reg_expect(REG_BIST_CYCLES, 32'hffff_ffff, cycles, "BIST_CYCLES kept after a start refused with scrubs running");
+
+    scrub_case(1, 1'b1, 1'b1);
     finish_test();
   endtask
 
@@ -4464,6 +4593,7 @@ module ha_tb;
         test_mbist_race();
         test_mbist_held();
         test_mbist_credits();
+        test_mbist_scrub();
       end
       "reset_mesh": test_reset_mesh();
       "reset_fab": test_reset_fab();

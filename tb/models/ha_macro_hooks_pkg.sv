@@ -16,7 +16,8 @@ package ha_macro_hooks_pkg;
 
   macro_fault_t faults[FAULT_SLOTS];
 
-  // Stored-bit flips: applied once to the word at `addr` of the matching macro, then cleared
+  // Stored-bit flips: applied once to the word at `addr` of the matching macro, then cleared. A
+  // negative `addr` flips every word of a 256x128 macro.
   bit flip_pending[FAULT_SLOTS];
 
   function automatic string normalize(input string text);
