@@ -2078,13 +2078,15 @@ module ha_tb;
   // meets the scrubs at different points of the pipeline. By Starting a run the start is never
   // refused, and done rises at most 8 cycles later than without scrubs, so by 5,132 cycles after the
   // write ends, since the write takes effect in the mesh domain before it ends on the bus. With
-  // with_errors every tag word of one macro a bank holds a single error, so the scrubs repair sets
-  // while the start arrives.
+  // with_errors a stuck bit in one tag macro of each bank gives every scrub of that bank a single
+  // error, so the scrubs repair sets while the start arrives.
   task automatic scrub_case(input int interval, input bit mesh_only, input bit with_errors);
     logic [31:0] status;
     logic [31:0] value;
     longint start;
     int delay;
+    int starts;
+    int ended;
     string what;
     delay = $urandom_range(20);
     what = $sformatf("SCRUB = %0d after %0s", interval, mesh_only ? "a mesh reset" : "both resets");
@@ -2121,19 +2123,32 @@ module ha_tb;
       end
     end while (status != 32'h3);
 
+    // Stuck-at-1 bits, which the cleared filter holds at 0
     if (with_errors) begin
       for (int bank = 0; bank < 4; bank++) begin
-        plant_flip(bank, $sformatf("u_bank%0d.g_quad[%0d].u_tag", bank, bank), -1, 128'h1 << (32 * bank + 5));
+        plant_stuck(bank, $sformatf("u_bank%0d.g_quad[%0d].u_tag", bank, bank), -1, 128'h1 << (32 * bank + 5),
+                    128'h1 << (32 * bank + 5));
       end
     end
 
+    // The stuck bits stay until 16 cycles after the start write, when the run has begun, and go long
+    // before its first read, about 256 cycles into the run, which they would fail
     m.info($sformatf("MBIST with %s, start %0d cycles after the step 2 read", what, delay));
-    run_mbist(32'h0, 8'h0, .enable_after(1'b0), .close_poll(1'b1), .watch_clear(1'b1), .start_delay(delay),
-              .done_by(5132));
+    starts = mbist_starts_written;
+    ended = mbist_runs_ended;
+    fork
+      run_mbist(32'h0, 8'h0, .enable_after(1'b0), .close_poll(1'b1), .watch_clear(1'b1), .start_delay(delay),
+                .done_by(5132));
+      if (with_errors) begin
+        wait (mbist_starts_written != starts || mbist_runs_ended != ended);
+        mesh_cycles(16);
+        clear_all();
+      end
+    join
     clear_all();
 
-    // Scrubs stop before ECC_CORR is cleared, because a refused start would leave errors in the filter
-    // for later scrubs to count
+    // Corrections around the start. Scrubs stop first, so that the count holds still while it is read
+    // and cleared.
     if (with_errors) begin
       reg_write(REG_SCRUB, 32'h0);
       mesh_cycles(100);

@@ -19,14 +19,8 @@ module fakeram_256x128 (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < FAULT_SLOTS; s++) begin
-      if (flip_pending[s] && faults[s].active && path_matches(own_path, faults[s].path)) begin
-        if (faults[s].addr >= 0) begin
-          mem[faults[s].addr[7:0]] <= mem[faults[s].addr[7:0]] ^ faults[s].flip;
-        end else begin
-          for (int a = 0; a < 256; a++) begin
-            mem[a] <= mem[a] ^ faults[s].flip;
-          end
-        end
+      if (flip_pending[s] && faults[s].active && path_matches(own_path, faults[s].path) && faults[s].addr >= 0) begin
+        mem[faults[s].addr[7:0]] <= mem[faults[s].addr[7:0]] ^ faults[s].flip;
         flip_pending[s] <= 1'b0;
       end
     end

@@ -16,8 +16,7 @@ package ha_macro_hooks_pkg;
 
   macro_fault_t faults[FAULT_SLOTS];
 
-  // Stored-bit flips: applied once to the word at `addr` of the matching macro, then cleared. A
-  // negative `addr` flips every word of a 256x128 macro.
+  // Stored-bit flips: applied once to the word at `addr` of the matching macro, then cleared
   bit flip_pending[FAULT_SLOTS];
 
   function automatic string normalize(input string text);
