@@ -54,6 +54,10 @@ g4     sign-off    21       n/a        n/a         n/a          n/a         n/a 
 m4     mutants     21       n/a        n/a         n/a          n/a         n/a       n/a        `011 <011_release_run_r11_and_bench_checks.rst>`_
 g5     sign-off    21       n/a        n/a         n/a          n/a         n/a       61,294     `011 <011_release_run_r11_and_bench_checks.rst>`_
 m5     mutants     21       n/a        n/a         n/a          n/a         n/a       n/a        `011 <011_release_run_r11_and_bench_checks.rst>`_
+r12    routed      21       +14.4      0           +31.8/+10.6  0           0         61,095     `012 <012_mbist_start_under_scrubbing_and_r12.rst>`_
+g6a    sign-off    21       n/a        n/a         n/a          n/a         n/a       n/a        `012 <012_mbist_start_under_scrubbing_and_r12.rst>`_
+g6     sign-off    21       n/a        n/a         n/a          n/a         n/a       61,095     `012 <012_mbist_start_under_scrubbing_and_r12.rst>`_
+m6     mutants     21       n/a        n/a         n/a          n/a         n/a       n/a        `012 <012_mbist_start_under_scrubbing_and_r12.rst>`_
 =====  ==========  =======  =========  ==========  ===========  ==========  ========  =========  =======================
 
 Synthesis slack is by ideal clocks and fan-out wire estimates, before any repair. Placement overflow
@@ -86,7 +90,10 @@ a clean checkout of deff631 (tag v1.1). m2 to m5 are the mutants check alone wit
 second draw, on the bench of deff631, 0213035, c8eb35b and c3ebd60. g3 is the lock, design,
 function and project groups with power and IR on the bench of 0213035 with ``--record``, g3c its
 bench, placement and goals checks, and g4 and g5 the design, function and project groups with
-placement on the benches of c8eb35b and c3ebd60 with ``--record``, all on layout r11.
+placement on the benches of c8eb35b and c3ebd60 with ``--record``, all on layout r11. r12 is the
+layout of the MBIST start mend of record 012, on the frozen floorplan. g6a is the design, function and project
+groups with placement on the bench of 510484a, stopped after its lock check failed, g6 the same
+groups and lock on the bench of 8fca57c, and m6 the mutants check with ``--seed 2`` on 8fca57c, all on r12.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
 written by ``signoff run ... --record``: the bench, throughput and power figures come from g3, g4 and
