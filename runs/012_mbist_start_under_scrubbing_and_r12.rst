@@ -143,8 +143,19 @@ Not run or open
   itself, and the run never meeting a set repair, are checked only by the RTL's assertions, which
   the bench runs. BIST_STATUS 0x0 and STATUS 0x2 in the wait are not seen, since the wait is
   shorter than one register read.
-* The new checks ran at seed 1 only, so the point at which the start meets the scrubs is that of
-  seed 1's delays.
+* The sign-off runs use the bench's seed 1. The sign-off command's ``--seed`` changes only its
+  mutant draw, so bench runs with it repeat seed 1. The mbist run built from the current tree with
+  the simulator and run with ``+seed=2`` to ``+seed=5`` passed as well, with starts 1 to 15 cycles
+  after the step 2 read in the repair case and 31 to 37 quads corrected around them.
+* The RTL's assertions can fail at time 0 when the RTL is simulated from a random initial state.
+  The mbist run built from the current tree and run with ``+verilator+rand+reset+2`` stopped at
+  0.000 ns on ``bist_alone`` at simulator seeds 2 and 5 (3 and 4 passed), because an assertion
+  samples the registers before the first mesh reset has cleared them. The older assertion
+  ``refused_read_corrected`` in the lookup arbiter does the same: with ``bist_alone`` and
+  ``short_wait`` held off until the first reset, seed 2 stopped on it. A guard of that kind needs
+  code that synthesis does not read, which the sign-off command's design check refuses ("2 places
+  where one tool reads other code than another"), so the guard is not in the tree. The sign-off
+  bench starts the RTL from zeros, and the gate-level runs from random states carry no assertions.
 * The bench's twelve runs take 68.6 s, over the 40 s at which the sign-off command notes that
   gatesim and mutants slow down.
 * Seed-2 survivors 23, 93, 99, 101 and 111 and seed-1 survivor 20, as in record 011, and the other
