@@ -127,17 +127,29 @@ then ``signoff run signoff/bucheon_ha.toml --record -j 12`` (run w10) from 08:19
 bars compare the figures with runs/signoff.csv, which a new layout changes, and the command refuses
 ``--release`` together with ``--record``, so the record is written first by this whole run.
 
-By 11:25 UTC it had passed lock, design, size, structure, bench, placement, coverage, crossings,
-equiv, gatesim, rtl, drc, lvs, mutants (29 of 30 and 20 of 20, survivor 20), power, grid, macros,
-slack (63 of 63), corners and ir, and was in the timing audit of the three modes, which took about
-four hours in w9.
+It ended at 13:36 UTC, about five hours after its start, with exit 0 and:
+
+.. code-block:: text
+
+   SIGNOFF PASS bucheon_ha: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+signoff/pending is empty. Setup slack is +20.3 ps at SS and hold +30.2 ps at SS and
++10.5 ps at FF (slack 63 of 63, electrical 19 of 19). Power is 252.48 mW,
+IR drop 1.98% on VDD and 2.998% on VSS of the 0.70 V analysis supply, the port
+registers lie within 15.1 ps of the mean arrival, and mesh_clk insertion is 399.2 ps at SS
+and 241.6 ps at FF. The timing audit read 93,656 timed endpoints and
+17 exceptions over 868 endpoints. The mutants check caught 29 of 30, and
+20 of 20 in control logic. With ``--record`` the record check does not compare: it wrote its 19
+figures to runs/signoff.csv.
 
 Not run or open
 ===============
 
-* The whole run w10 had not ended when this record was written, so layout r12 is not yet signed
-  off. It judges the bench of 80b5011, without the checks of 510484a and 8fca57c, which g6 ran.
-* No release run on r12.
+* Static IR drop on VSS is 2.998% of the 0.70 V analysis supply, against the 3% limit and 2.60% on
+  r11, with the same power grid, so r12 passes it with almost no margin. The cause was not looked
+  into.
+* w10 judged the bench of 80b5011, without the checks of 510484a and 8fca57c, which g6 ran on r12.
+* No release run on r12. It needs a session of its own, since a whole run takes about five hours.
 * The bench shows at the ports that a start is never refused for scrubs and that done comes within
   the 5,132-cycle bound, which catches a wait of more than about 25 cycles. The 8-cycle bound
   itself, and the run never meeting a set repair, are checked only by the RTL's assertions, which

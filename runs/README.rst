@@ -55,6 +55,7 @@ m4     mutants     21       n/a        n/a         n/a          n/a         n/a 
 g5     sign-off    21       n/a        n/a         n/a          n/a         n/a       61,294     `011 <011_release_run_r11_and_bench_checks.rst>`_
 m5     mutants     21       n/a        n/a         n/a          n/a         n/a       n/a        `011 <011_release_run_r11_and_bench_checks.rst>`_
 r12    routed      21       +14.4      0           +31.8/+10.6  0           0         61,095     `012 <012_mbist_start_under_scrubbing_and_r12.rst>`_
+w10    sign-off    21       +20.3      0           +30.2/+10.5  0           pass      61,095     `012 <012_mbist_start_under_scrubbing_and_r12.rst>`_
 g6a    sign-off    21       n/a        n/a         n/a          n/a         n/a       n/a        `012 <012_mbist_start_under_scrubbing_and_r12.rst>`_
 g6     sign-off    21       n/a        n/a         n/a          n/a         n/a       61,095     `012 <012_mbist_start_under_scrubbing_and_r12.rst>`_
 m6     mutants     21       n/a        n/a         n/a          n/a         n/a       n/a        `012 <012_mbist_start_under_scrubbing_and_r12.rst>`_
@@ -91,11 +92,11 @@ second draw, on the bench of deff631, 0213035, c8eb35b and c3ebd60. g3 is the lo
 function and project groups with power and IR on the bench of 0213035 with ``--record``, g3c its
 bench, placement and goals checks, and g4 and g5 the design, function and project groups with
 placement on the benches of c8eb35b and c3ebd60 with ``--record``, all on layout r11. r12 is the
-layout of the MBIST start mend of record 012, on the frozen floorplan. g6a is the design, function and project
+layout of the MBIST start mend of record 012, on the frozen floorplan, and w10 the whole run on it
+with ``--record``, from a clean checkout of 80b5011. g6a is the design, function and project
 groups with placement on the bench of 510484a, stopped after its lock check failed, g6 the same
 groups and lock on the bench of 8fca57c, and m6 the mutants check with ``--seed 2`` on 8fca57c, all on r12.
 
 signoff.csv holds the main figures that the sign-off command's record check compares against. It is
-written by ``signoff run ... --record``: the bench, throughput and power figures come from g3, g4 and
-g5, the other figures of the checks that f11 ran from f11 (r11), and the timing-audit figures
-(exceptions and endpoints) from the whole run on r9 (w7).
+written by ``signoff run ... --record``, and every figure in it now comes from the whole run w10 on
+r12. The bench and throughput figures equal those of g6.
